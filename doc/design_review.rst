@@ -1,0 +1,185 @@
+========================
+Ludlow-DPD design review
+========================
+
+The plan was reviewed before design work by readers who had no part in it and had
+only the requirements and the plan. They worked concrete cases through it (area and
+pin counts against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards), recomputed its budgets, and
+reported only faults they could show with a failing case. Every fault was fixed in the
+specification, and no requirement was eased. The message and pipeline models named
+below are described in *Ludlow-DPD protocol models*.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``RUN`` = 1 both banks hold G at bin 37. Software writes G' into the
+       shadow and an update follows. The pass leaves G'+Δ and swaps it in, the
+       replay leaves G+Δ in the other bank, and every later swap steps the gain by
+       G'-G. A lone ``SWAP`` or a start-up load of one bank does the same.
+     - high
+     - The banks of a branch are equal whenever the engine is idle. With ``RUN`` = 0
+       a coefficient write reaches both banks in one cycle. With ``RUN`` = 1 it goes
+       to the shadow, is swapped in at a sample boundary and is written again to the
+       new shadow. A pass is committed only by ``SWAP`` or ``AUTO_SWAP``. ``SWAP``
+       with no pass waiting, and ``UPDATE`` or a coefficient write while one waits,
+       are refused.
+     - Message model started from unequal banks. Testbench run swap, which writes
+       tables while running and reads both banks back after each commit, and run
+       registers for the refusals.
+   * - R2
+     - ``ALIGN`` = 100 with ``PASS_LEN`` = 256. For n = 156 to 255 the feedback
+       address wraps to words 0 to 99, 156 samples older than x(n), and those 100
+       updates push every gain the same way. At n = 0 tap 1 needs the drive and bin
+       of a sample that was never captured.
+     - high
+     - The pass covers n = M-1 to M-2+``PASS_LEN``. An ``UPDATE`` with ``PASS_LEN``
+       = 0 or ``PASS_LEN`` + ``ALIGN`` + M - 1 above 256 is refused. The history of
+       the first sample is loaded from words 0 to M-2 for the pass and for the
+       replay.
+     - Testbench run range, at both ends of the range and one step beyond it.
+   * - R3
+     - The core alone is reset while ``carrier_valid`` = 1 and ``carrier_i`` =
+       0x1234. The reset clears the valid bits, the stage gates close, and the output
+       and tap-sum flops get no clock edge, so ``carrier_i`` keeps 0x1234 and the
+       first M-1 outputs after the reset carry products from before it.
+     - high
+     - A gate whose flops have a reset value also opens while its local reset is
+       asserted.
+     - Testbench run core_reset, in mid-traffic, checking the outputs and the first
+       M-1 samples after the reset. The four-state reset simulation.
+   * - R4
+     - Idle after a ``SWAP``, with both handshake flags at 1. ``axi_rst_n`` falls
+       on an AXI edge. The core's flag clears at the next core edge while the AXI
+       flag still reads 1, so the running core sees a new request and commits the
+       held ``SWAP`` a second time.
+     - high
+     - The core takes a request only when the flags differ and neither reset is
+       asserted, and answers by copying the request flag. A core reset clears both
+       flags. After an AXI reset the core completes a command it has taken, drops
+       the answer and then clears its own flag.
+     - Message model with resets. Testbench runs axi_reset, with the AXI reset in
+       each cycle of a transfer, and resets.
+   * - R5
+     - Branch stage 8 at M = 3 has about 625 ps. Booth encoding with its fan-out
+       (95 ps), selection (80 ps), three 4:2 levels at their loads (about 410 ps)
+       and wire (20 ps) leave no margin. The envelope's two Booth squarers give 18
+       to 19 rows, which need a fourth level (about 680 ps).
+     - high
+     - Booth digits are formed a stage early and registered, from the shaping gains
+       at stage 4 and from the rounded drives at stage 7, so stages 5 and 8 hold
+       selection and three levels (about 560 ps). The coefficient word stays raw
+       after the bank select. The envelope is a folded squarer without recoding, its
+       compression split across stages 1 and 2.
+     - Placed timing at the slow corner.
+   * - R6
+     - M = 3 with b(n) = 37, b(n-1) = 12 and b(n-2) = 37. All three reads leave
+       before the first write lands, and the write-back register holds the word of
+       bin 12 when the third read returns. The last write stores G+δ2 over
+       G+δ0+δx, so two updates are lost in the pass and the replay alike, and the
+       banks still compare equal.
+     - medium
+     - Every read is compared with every write still in flight, and the youngest
+       match supplies the word.
+     - Pipeline model. Testbench run bins, with b(n) = b(n-1), b(n) = b(n-2) and
+       three equal bins, against the reference model.
+   * - R7
+     - Both clocks rise together on every second core edge. With a core tree about
+       300 ps deep and a local AXI tree of about 100 ps, the bits crossing from AXI
+       to core miss hold by about 130 ps at the slow corner and 90 ps at the fast
+       corner, which takes 300 to 500 hold buffers.
+     - medium
+     - The ``axi_clk`` leaves hang on the core spine, with insertion delay within
+       30 ps of the ``core_clk`` mean at both corners.
+     - Clock skew report after the clock tree, at both corners.
+   * - R8
+     - ``ALIGN`` = 20 and ``tx_valid`` low for one cycle at cycle 100. The entries
+       after the gap are written a cycle late, so x(80) to x(99) are paired with the
+       feedback of x(81) to x(100). A cycle with ``fb_valid`` low stores whatever the
+       feedback register holds.
+     - medium
+     - A capture needs 256 consecutive cycles with both valid bits high. A gap aborts
+       it, sets ``CAPTURE_ERROR`` and runs no pass.
+     - Testbench run capture, with a gap in each stream during a capture.
+   * - R9
+     - At M = 3 the carrier channel holds four complex products (about 1,240 um²),
+       tap sums, rounding and registers (290 um²) and the read-modify-write
+       (260 um²), about 1,790 um² in 28 by 84 um. That is 76% before scan and repair
+       add to it, and the splitter region is near 65%.
+     - medium
+     - After the first synthesis each region's width comes from the area of its
+       units, with local density at placement of at most about 55%. Logic may extend
+       into the north strip, and the East region shrinks to its 14 um minimum.
+     - Floorplan check in CI. Density map at placement.
+   * - R10
+     - M = 2 with a swap between samples s-1 and s. In transposed form y(s) takes tap
+       0 and the cross term from the new bank and tap 1 from the old one. A reference
+       model that switches banks between outputs differs by up to 16 LSBs for M-1
+       outputs after every swap.
+     - low
+     - Product k of output n comes from the bank that was active for sample n-k, and
+       the specification and the reference model say so.
+     - Testbench run swap under traffic, bit-exact against the model.
+   * - R11
+     - Two abutted 256x128 macros are 33.44 um wide, not 33, so the macro row needed
+       210.6 um of a 210 um core. A 25 um West region left an 8.28 um row beside the
+       shaping table, which gets no tap.
+     - low
+     - The West region is 31 um wide with 14 um of rows west of the table, and the
+       region widths add up to 210 um.
+     - Floorplan check in CI.
+
+Review of the revised plan
+==========================
+
+The revised plan was reviewed in the same way, and three more cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An update is accepted with ``STEP`` = 4, and software writes ``STEP`` = 2
+       before the ``SWAP``. The pass applied its deltas at 2^-4 and the replay
+       applies them at 2^-2, so the banks end unequal with nothing to show it. A new
+       ``ALIGN`` or ``PASS_LEN`` makes the replay use other samples in the same way.
+     - high
+     - The engine latches ``STEP``, ``ALIGN`` and ``PASS_LEN`` when it accepts
+       ``UPDATE``, and the pass and its replay use only those copies. Later writes are
+       accepted and take effect at the next ``UPDATE``.
+     - Testbench run params.
+   * - S2
+     - The core is reset during a pass, a replay, or a live coefficient write between
+       its shadow write and its second write. The SRAMs keep what was written, so the
+       two banks of a branch differ and the next swap changes the gain. An AXI reset
+       that made the core abandon a live write it had taken would leave the same
+       state.
+     - high
+     - Every core reset sets ``SYNC_REQUIRED``, and ``RUN`` = 1 is refused until a
+       ``SYNC`` has copied bank 0 into bank 1. On an AXI reset the core completes the
+       command it has taken and drops only the answer.
+     - Testbench runs core_reset and axi_reset.
+   * - S3
+     - ``RUN`` is cleared while a capture runs. The forward registers keep their last
+       sample while feedback goes on arriving, so the capture goes on storing stale
+       drives and bins beside new feedback. An ``UPDATE`` written with ``RUN`` = 0
+       starts such a capture.
+     - medium
+     - ``UPDATE`` is refused unless the written ``RUN`` is 1, and ``RUN`` = 0 before
+       the last capture word is written aborts the capture with ``CAPTURE_ERROR``.
+     - Testbench run capture.

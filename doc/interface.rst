@@ -1,0 +1,566 @@
+====================
+Ludlow-DPD interface
+====================
+
+``ludlow_dpd`` has two sample inputs on its west edge, two drive outputs on its east
+edge and an AXI4-Lite slave on its north edge. Every data port is registered at the
+pin. The arithmetic, the pipeline and the update engine behind these ports are given
+in *Ludlow-DPD specification*, which also derives the time left inside the block for
+each port budget below.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 10 11 14 29
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget (delay outside the block)
+   * - ``tx_valid``, ``tx_i``, ``tx_q``
+     - in
+     - 1, 16, 16
+     - ``core_clk``
+     - west, north half
+     - 285 ps
+   * - ``fb_valid``, ``fb_i``, ``fb_q``
+     - in
+     - 1, 16, 16
+     - ``core_clk``
+     - west, south half
+     - 410 ps
+   * - ``carrier_valid``, ``carrier_i``, ``carrier_q``
+     - out
+     - 1, 16, 16
+     - ``core_clk``
+     - east, north half
+     - 325 ps
+   * - ``peaking_valid``, ``peaking_i``, ``peaking_q``
+     - out
+     - 1, 16, 16
+     - ``core_clk``
+     - east, south half
+     - 325 ps
+   * - ``s_axi_awaddr``, ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - north
+     - 900 ps
+   * - ``s_axi_awvalid``, ``s_axi_wvalid``, ``s_axi_bready``, ``s_axi_arvalid``,
+       ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - north
+     - 900 ps
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - ``axi_clk``
+     - north
+     - 900 ps
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
+       ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - north
+     - 900 ps
+   * - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``
+     - out
+     - 2, 2, 32
+     - ``axi_clk``
+     - north
+     - 900 ps
+   * - ``core_clk``, ``axi_clk``
+     - in
+     - 1
+     -
+     - north, middle
+     -
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - north, middle
+     - half the period
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - north, middle
+     - half the period
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 8
+     - test clock
+     - south
+     - 20% of the period
+   * - ``scan_out``
+     - out
+     - 8
+     - test clock
+     - south
+     - 20% of the period
+
+``core_clk`` runs at 1228.8 MHz and ``axi_clk`` at 614.4 MHz from the same source, with
+the rising edges of ``axi_clk`` aligned with every second rising edge of ``core_clk``.
+In scan shift both clock pins carry a 10 ns test clock and ``scan_en`` is 1. The
+budgets above hold in functional mode, and every port has 20% of the test clock
+period outside in scan shift. Samples are two's complement Q1.15 in I and Q. The
+AXI4-Lite slave has no AWPROT or ARPROT.
+
+Sample streams
+==============
+
+Both input streams are sampled at every rising edge of ``core_clk``. They have no
+ready, and the block never stalls. A transmit sample is taken when ``tx_valid`` is 1
+while ``RUN`` = 1 and the core is out of reset. A sample taken at edge t appears on
+``carrier_*`` and ``peaking_*`` after edge t+12, with both valid outputs at 1 in the
+same cycle. The output valid pattern repeats the input valid pattern, gaps included.
+In every cycle in which a valid output is 0 the data outputs of that stream are 0.
+
+A feedback sample is taken when ``fb_valid`` is 1 while the core is out of reset. It is
+used only by the capture, which pairs it with the transmit sample taken at the same
+edge.
+
+While ``RUN`` = 0 the transmit stream is dropped and both outputs are invalid and zero.
+Clearing ``RUN`` loses every sample that has not yet reached the outputs, and the first
+sample after ``RUN`` is set again has zero history.
+
+AXI4-Lite slave
+===============
+
+The slave serves one transfer at a time. AWREADY and WREADY rise together, for one
+cycle, when AWVALID and WVALID are both high and the slave is idle. ARREADY rises for
+one cycle when ARVALID is high, the slave is idle and AWVALID and WVALID are not both
+high, so a write that is valid in the same cycle as a read goes first. BVALID and
+RVALID are held until BREADY and RREADY. The slave is idle again once the response
+handshake has completed. Every access, to a register or to a table, is executed in
+the core domain, and its response follows its execution.
+
+Addresses are byte addresses with bits [1:0] ignored. BRESP and RRESP are OKAY (0b00)
+or SLVERR (0b10), and RDATA is 0 with SLVERR. An access that is refused ends with
+SLVERR and changes nothing at all, so no field of the written register changes.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 8 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - rw
+     - 0x0
+     - see below
+   * - 0x004
+     - ``STATUS``
+     - ro
+     - 0x10
+     - see below
+   * - 0x008
+     - ``STEP``
+     - rw
+     - 0x0
+     - [3:0] power-of-two step S
+   * - 0x00C
+     - ``ALIGN``
+     - rw
+     - 0x0
+     - [7:0] feedback offset A, in samples
+   * - 0x010
+     - ``PASS_LEN``
+     - rw
+     - 0x0
+     - [8:0] samples per pass L
+   * - 0x014
+     - ``PASS_CYCLES``
+     - ro
+     - 0x0
+     - [15:0] core cycles of the last completed pass
+   * - 0x020
+     - ``TABLE_SEL``
+     - rw
+     - 0x0
+     - [2:0] table, see Table access
+   * - 0x024
+     - ``TABLE_INDEX``
+     - rw
+     - 0x0
+     - [7:0] word index
+   * - 0x028
+     - ``TABLE_DATA0``
+     - rw
+     - 0x0
+     - staged word bits [31:0]
+   * - 0x02C
+     - ``TABLE_DATA1``
+     - rw
+     - 0x0
+     - staged word bits [63:32]
+   * - 0x030
+     - ``TABLE_DATA2``
+     - rw
+     - 0x0
+     - staged word bits [95:64]
+   * - 0x034
+     - ``TABLE_DATA3``
+     - rw
+     - 0x0
+     - staged word bits [127:96]
+   * - 0x038
+     - ``TABLE_CMD``
+     - wo
+     - 0x0
+     - [1:0] command, reads 0
+
+Unused bits read 0 and are ignored on write. Every offset not listed (0x018, 0x01C and
+0x03C to 0xFFC) ends with SLVERR. The reset values are those after a core reset, and an
+AXI reset alone changes no register.
+
+.. list-table:: CTRL
+   :header-rows: 1
+   :widths: 8 16 12 64
+
+   * - Bit
+     - Field
+     - Access
+     - Meaning
+   * - 0
+     - ``RUN``
+     - rw
+     - Forward path running
+   * - 1
+     - ``UPDATE``
+     - w1, reads 0
+     - Start an update
+   * - 2
+     - ``SWAP``
+     - w1, reads 0
+     - Commit the pass that waits
+   * - 3
+     - ``AUTO_SWAP``
+     - rw
+     - Commit every pass as soon as it ends
+
+.. list-table:: STATUS
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Bit
+     - Field
+     - Meaning
+   * - 0
+     - ``BUSY``
+     - The engine is not idle. It waits for the capture to start, captures, runs a
+       pass, waits for the commit or replays.
+   * - 1
+     - ``CAPTURE_DONE``
+     - The capture of the last accepted ``UPDATE`` completed. Cleared when an
+       ``UPDATE`` is accepted.
+   * - 2
+     - ``COMMIT_PENDING``
+     - A pass has ended and waits for ``SWAP``
+   * - 3
+     - ``ACTIVE_BANK``
+     - The bank that the forward path reads, for both branches
+   * - 4
+     - ``SYNC_REQUIRED``
+     - Set by every core reset, cleared by a completed ``SYNC``
+   * - 8
+     - ``CAPTURE_ERROR``
+     - The last capture was aborted. Cleared when an ``UPDATE`` is accepted.
+
+Write rules
+-----------
+
+Every write needs WSTRB = 0b1111, and a write to ``STATUS`` or ``PASS_CYCLES`` is
+refused. Writes to ``STEP``, ``ALIGN``, ``PASS_LEN``, ``TABLE_SEL``, ``TABLE_INDEX``
+and ``TABLE_DATA0`` to ``TABLE_DATA3`` are otherwise always accepted.
+
+A ``CTRL`` write is judged on the written value as a whole, and it is refused in any
+of these cases:
+
+- ``UPDATE`` and ``SWAP`` are both 1.
+- ``RUN`` is 1 while ``SYNC_REQUIRED`` = 1.
+- ``UPDATE`` is 1, unless the written ``RUN`` is 1, ``BUSY`` = 0, ``SYNC_REQUIRED``
+  = 0, ``PASS_LEN`` is at least 1 and ``PASS_LEN`` + ``ALIGN`` + M - 1 is at most 256.
+  M is ``MEMORY_DEPTH``, set to 2.
+- ``SWAP`` is 1 while ``COMMIT_PENDING`` = 0.
+
+An accepted ``CTRL`` write also writes ``RUN`` and ``AUTO_SWAP``. Writing ``AUTO_SWAP``
+= 1 while ``COMMIT_PENDING`` = 1 commits at once. An accepted ``UPDATE`` latches
+``STEP``, ``ALIGN`` and ``PASS_LEN`` for its pass and replay.
+
+Table access
+============
+
+Software reaches the memories through ``TABLE_SEL``, ``TABLE_INDEX``, the staged word
+in ``TABLE_DATA0`` to ``TABLE_DATA3`` and a command written to ``TABLE_CMD``. A command
+uses these registers as they are when it is written. A shaping word uses
+``TABLE_DATA0`` (carrier gain) and ``TABLE_DATA1`` (peaking gain). The word layouts
+are given in *Ludlow-DPD specification*, section Memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - ``TABLE_SEL``
+     - Memory
+   * - 0
+     - Shaping table
+   * - 1
+     - Carrier coefficients, both banks
+   * - 2
+     - Peaking coefficients, both banks
+   * - 3
+     - Capture buffer
+   * - 4, 5
+     - Carrier bank 0, carrier bank 1
+   * - 6, 7
+     - Peaking bank 0, peaking bank 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 28 50
+
+   * - Command
+     - ``TABLE_SEL``
+     - Accepted when
+     - Effect
+   * - WRITE (1)
+     - 0
+     - ``RUN`` = 0
+     - ``TABLE_DATA1``:``TABLE_DATA0`` written to the shaping word
+   * - WRITE (1)
+     - 1, 2
+     - ``BUSY`` = 0 and ``RUN`` = 0, also with ``SYNC_REQUIRED`` = 1
+     - The staged word is written to both banks of the branch in the same cycle.
+   * - WRITE (1)
+     - 1, 2
+     - ``BUSY`` = 0 and ``RUN`` = 1
+     - The staged word is written to the shadow bank, ``ACTIVE_BANK`` toggles for
+       both branches at a sample boundary, and the same word is written to the new
+       shadow bank. The response follows the second write.
+   * - WRITE (1)
+     - 3 to 7
+     - never
+     -
+   * - READ (2)
+     - 0
+     - ``RUN`` = 0
+     - The shaping word is loaded into ``TABLE_DATA0`` and ``TABLE_DATA1``, and
+       ``TABLE_DATA2`` and ``TABLE_DATA3`` are set to 0.
+   * - READ (2)
+     - 1, 2
+     - ``BUSY`` = 0
+     - The shadow bank's word is loaded into ``TABLE_DATA0`` to ``TABLE_DATA3``.
+   * - READ (2)
+     - 3
+     - ``BUSY`` = 0
+     - The capture word is loaded into ``TABLE_DATA0`` to ``TABLE_DATA3``.
+   * - READ (2)
+     - 4 to 7
+     - ``RUN`` = 0 and ``BUSY`` = 0
+     - That bank's word is loaded into ``TABLE_DATA0`` to ``TABLE_DATA3``.
+   * - SYNC (3)
+     - any
+     - ``RUN`` = 0 and ``BUSY`` = 0
+     - Every word of bank 0 is copied into bank 1 in both branches, then
+       ``SYNC_REQUIRED`` is cleared. The response follows the last copy, about 512
+       core cycles later.
+   * - 0
+     - any
+     - never
+     -
+
+Every command not accepted ends with SLVERR. A READ loads the staging registers before
+its response.
+
+After a core reset the tables are loaded with ``RUN`` = 0 in this order:
+
+#. Write every shaping word.
+#. Write every carrier and peaking word with ``TABLE_SEL`` = 1 and 2, which writes both
+   banks.
+#. Issue ``SYNC``, which clears ``SYNC_REQUIRED``. It may also come before step 2.
+#. Write ``CTRL`` with ``RUN`` = 1.
+
+``SYNC`` is needed even when every word has been rewritten, because only ``SYNC``
+clears ``SYNC_REQUIRED``.
+
+Resets
+======
+
+Each reset is registered twice in its own domain, so it takes effect at the second edge
+of its clock after the port is first sampled low and ends at the second edge after the
+port is first sampled high. The other domain follows at its next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - A reset of this domain alone
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Every register takes its reset value (``SYNC_REQUIRED`` = 1, ``RUN`` = 0,
+       ``ACTIVE_BANK`` = 0), the engine returns to idle, and the forward path and its
+       history are cleared. ``tx_*`` and ``fb_*`` samples are dropped and both
+       outputs are invalid and zero. The slave holds AWREADY, WREADY and ARREADY low
+       and ends a transfer already handed to the core with SLVERR. SRAM contents
+       survive.
+   * - ``axi_rst_n``
+     - 2 ``axi_clk`` cycles
+     - The slave state, with any response not yet given, is cleared. The slave accepts
+       nothing and drives all its outputs low. The core keeps running, and a command
+       that it has already taken is completed, with only its answer dropped.
+
+No port accepts a transfer while the logic behind it is in reset. An access offered in
+the first cycle after a reset ends waits until the slave raises its ready outputs.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - A write and a read valid in the same cycle
+     - The write is taken first and the read after the write's response.
+   * - An access while another is in progress
+     - It waits, because the slave serves one transfer at a time.
+   * - A table command and the engine on a shadow bank or the capture buffer
+     - They never meet. Every coefficient and capture command is refused while
+       ``BUSY`` = 1, and the engine starts only on an accepted ``UPDATE``.
+   * - ``SWAP`` while the engine waits for a capture, captures, runs a pass or
+       replays, or is idle
+     - Refused, and nothing changes. ``SWAP`` is accepted only while
+       ``COMMIT_PENDING`` = 1.
+   * - ``SWAP`` after a pass that ended with ``AUTO_SWAP`` = 1
+     - Refused, because the pass was committed as it ended.
+   * - ``UPDATE`` while a capture waits or runs, or while ``BUSY`` = 1 for any other
+       reason
+     - Refused, and the engine carries on unaffected.
+   * - ``STEP``, ``ALIGN`` or ``PASS_LEN`` written while ``BUSY`` = 1
+     - Accepted and stored. The pass and its replay keep the values latched by their
+       ``UPDATE``, and the next ``UPDATE`` is judged on the new values.
+   * - A shaping table command while ``RUN`` = 1
+     - Refused.
+   * - A coefficient READ (``TABLE_SEL`` 1, 2) while ``RUN`` = 1 and ``BUSY`` = 0
+     - Returns the shadow bank's word, and the forward path is not affected.
+   * - A capture READ (``TABLE_SEL`` 3) while ``RUN`` = 1 and ``BUSY`` = 0
+     - Returns the word of the last capture. Only the capture of an accepted
+       ``UPDATE`` writes the buffer.
+   * - A bank READ (``TABLE_SEL`` 4 to 7) while ``RUN`` = 1
+     - Refused.
+   * - A coefficient WRITE (``TABLE_SEL`` 1, 2) while ``RUN`` = 1 and ``BUSY`` = 0,
+       against samples in flight
+     - The shadow write affects no sample. After ``ACTIVE_BANK`` toggles, every
+       product uses the word of the bank that was active at its own sample's
+       coefficient read, so samples read before the toggle keep the old word, and
+       each of the M-1 outputs after it combines old and new products. Once the
+       response is given both banks hold the new word.
+   * - ``RUN`` cleared while a capture waits or runs
+     - The capture is aborted. ``CAPTURE_ERROR`` = 1, ``BUSY`` = 0, no pass runs and
+       both banks are unchanged.
+   * - ``RUN`` cleared during a pass, a wait for the commit or a replay
+     - The engine runs on to the end, and the commit still needs ``SWAP`` or
+       ``AUTO_SWAP``. Coefficient commands stay refused until ``BUSY`` falls, and
+       shaping table commands are accepted.
+   * - ``RUN`` set while ``BUSY`` = 1
+     - Accepted unless ``SYNC_REQUIRED`` = 1. The forward path restarts with zero
+       history on the active bank.
+   * - Core reset during a capture, a pass, a replay or a coefficient WRITE
+     - The engine or the command stops where it is, and the banks may differ.
+       ``SYNC_REQUIRED`` = 1 refuses ``RUN`` = 1 until a ``SYNC`` has completed.
+   * - AXI reset during a capture, a pass or a replay
+     - The engine carries on. A waiting pass is committed by ``SWAP`` or
+       ``AUTO_SWAP`` after the reset.
+
+Resets during a transfer
+------------------------
+
+A transfer passes through these phases: accepted by the slave, taken by the core, then
+answered by the core, then presented on the B or R channel. The core takes a request
+at the first core edge at which it sees the flags differ with neither reset asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Phase
+     - ``core_rst_n`` alone
+     - ``axi_rst_n`` alone
+     - Both resets
+   * - No transfer
+     - The ready outputs stay low, and an offered access waits.
+     - The slave accepts nothing and its outputs are low.
+     - As both.
+   * - Accepted, not yet taken
+     - SLVERR, read data 0. The command is not executed.
+     - Abandoned, with no response. The command is not executed.
+     - Abandoned, with no response.
+   * - Taken, executing
+     - SLVERR. The command stops, SRAM writes already made stay, and
+       ``SYNC_REQUIRED`` = 1.
+     - Completed with all its register and SRAM effects, with no response. A new
+       access waits until it completes, up to about 512 core cycles for a ``SYNC``.
+     - The command stops, with no response.
+   * - Answered, not yet seen by the slave
+     - SLVERR if the slave sees the reset no later than the answer. The command has
+       taken effect, apart from register fields, which the reset clears.
+     - No response.
+     - No response.
+   * - Response presented
+     - Kept unchanged until its handshake.
+     - Dropped, BVALID and RVALID low.
+     - Dropped.
+
+Transfer latency
+================
+
+The cycle counts below are measured on the RTL and will be filled in from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Access
+     - ``axi_clk`` cycles from the address handshake to BVALID or RVALID
+     - ``axi_clk`` cycles from the response handshake to the next ready
+   * - Register write
+     - to be filled in from the RTL
+     - to be filled in from the RTL
+   * - Register read
+     - to be filled in from the RTL
+     - to be filled in from the RTL
+   * - Refused access
+     - to be filled in from the RTL
+     - to be filled in from the RTL
+   * - WRITE with ``RUN`` = 0
+     - to be filled in from the RTL
+     - to be filled in from the RTL
+   * - WRITE of a coefficient word with ``RUN`` = 1
+     - to be filled in from the RTL
+     - to be filled in from the RTL
+   * - READ
+     - to be filled in from the RTL
+     - to be filled in from the RTL
+   * - ``SYNC``
+     - to be filled in from the RTL
+     - to be filled in from the RTL

@@ -1,0 +1,892 @@
+========================
+Ludlow-DPD specification
+========================
+
+Ludlow-DPD is the digital predistorter of one Doherty transmit path. It takes the
+transmit stream from crest-factor reduction, splits it into a carrier drive and a
+peaking drive, predistorts each drive with a memory polynomial indexed by the
+envelope of the input, and adapts the coefficients by LMS from the combined feedback
+of the observation receiver. The block is hardened flat in ASAP7 as ``ludlow_dpd`` at
+1228.8 MHz, with about 50,000 placed cells and six SRAM macros. The transmitter chip
+places eight copies, one for each antenna path.
+
+Samples arrive one per core cycle and leave on both outputs a constant 12 cycles
+later. Software loads the tables, starts updates and commits them through an
+AXI4-Lite slave. Ports, registers and the outcome of every access are specified in
+*Ludlow-DPD interface*. The targets are held as the specification's limits in
+``signoff/ludlow_dpd.limits.toml``.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Kind
+     - Name
+     - Meaning
+   * - Clock
+     - ``core_clk``
+     - 1228.8 MHz, period 813.8 ps
+   * - Clock
+     - ``axi_clk``
+     - 614.4 MHz, period 1627.6 ps, rising edges aligned with every second rising
+       edge of ``core_clk``
+   * - Reset
+     - ``core_rst_n``
+     - Active low, synchronous to ``core_clk``
+   * - Reset
+     - ``axi_rst_n``
+     - Active low, synchronous to ``axi_clk``
+   * - Mode
+     - ``func``
+     - Functional, both clocks at speed, ``scan_en`` = 0
+   * - Mode
+     - ``scan_shift``
+     - A 10 ns test clock on both clock pins, ``scan_en`` = 1
+   * - Parameter
+     - ``MEMORY_DEPTH``
+     - M, the own taps of each branch, 2 or 3 (package ``ludlow_dpd_pkg``)
+
+Number formats and arithmetic
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Format
+   * - Input x(n) = ``tx_i`` + j ``tx_q``, feedback f(n) = ``fb_i`` + j ``fb_q``
+     - 16-bit signed per component, Q1.15
+   * - Envelope bin b(n)
+     - 8-bit unsigned
+   * - Stored gain
+     - 16-bit signed per component, Q2.14
+   * - Multiplier gain g12, bits [15:4] of a stored gain
+     - 12-bit signed per component, Q2.10
+   * - Drives d_c(n) and d_p(n)
+     - 14-bit signed per component, Q1.13
+   * - Outputs ``carrier_*`` and ``peaking_*``
+     - 16-bit signed per component, Q1.15
+   * - Engine error e(n)
+     - 17-bit signed per component
+   * - Engine delta
+     - 18-bit signed per component
+
+All rounding is to nearest with ties away from zero. For a signed integer v and a
+shift s of at least 1, with ``>>>`` an arithmetic right shift::
+
+    rnd(v, s) = (v + 2^(s-1) - (v < 0 ? 1 : 0)) >>> s
+
+satN(v) clamps v to the range -2^(N-1) to 2^(N-1) - 1. Saturation always follows the
+rounding, and every product and sum ahead of a rounding is kept at full precision.
+
+Envelope
+--------
+
+With I and Q the signed 16-bit components of x(n)::
+
+    p = I*I + Q*Q                 unsigned, 32 bits
+    b = min(255, p >> 22)
+
+This is floor(256 (I² + Q²)) with I and Q read as Q1.15 values, saturated at 255.
+
+Splitter
+--------
+
+The shaping word of bin b(n) holds the carrier gain gc and the peaking gain gp. With
+their 12-bit values gc12 and gp12::
+
+    sr = x.re * gc12.re - x.im * gc12.im
+    si = x.re * gc12.im + x.im * gc12.re
+    d_c(n) = sat14(rnd(sr, 12)) + j sat14(rnd(si, 12))
+
+The peaking drive d_p(n) is formed in the same way from gp12.
+
+Branches
+--------
+
+Each branch sums M own taps and one cross term. For the carrier::
+
+    y_c(n) = sum over k = 0 .. M-1 of d_c(n-k) * G_c,k(n-k)  +  d_p(n) * G_c,x(n)
+    carrier_i = sat16(rnd(Re y_c(n), 8))
+    carrier_q = sat16(rnd(Im y_c(n), 8))
+
+G_c,k(m) is the g12 value of field k of the carrier word of bin b(m), read from the
+bank that was active for sample m. G_c,x(n) is the g12 value of field M of the carrier
+word of b(n), read from the bank that was active for sample n. The peaking branch is
+the mirror image, with c and p exchanged::
+
+    y_p(n) = sum over k = 0 .. M-1 of d_p(n-k) * G_p,k(n-k)  +  d_c(n) * G_p,x(n)
+
+The index n counts valid samples, so a gap in ``tx_valid`` does not shift the memory
+of either branch. Drives and words of samples before the first valid sample after a
+core reset, or after ``RUN`` was last 0, are taken as zero.
+
+Tap k of output n uses the word of sample n-k, so the branch is built in transposed
+form. Each sample reads one coefficient word per branch, forms all M+1 products with
+its own drives at once, and its tap k product is added into the output k samples
+later through a chain of delayed partial sums. One read per branch per sample is
+therefore enough. The delay registers advance only on valid samples.
+
+A sample takes the bank select that is active in the cycle of its coefficient read,
+and the select travels with the read, so a swap takes effect between two samples.
+Because tap k of output n comes from the bank that was active for sample n-k, each of
+the M-1 outputs after a swap combines products from both banks. The reference model
+computes the outputs in the same way.
+
+Forward pipeline
+================
+
+Each row names the register at the end of that cycle. A sample registered at the pins
+at edge t appears on ``carrier_*`` and ``peaking_*`` after edge t+12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Unit
+     - Work
+   * - 0
+     - Input
+     - ``tx_*`` and ``fb_*`` registered at the west pins. The transmit valid bit is
+       ``tx_valid`` while ``RUN`` = 1 and the core is out of reset, the feedback
+       valid bit ``fb_valid`` while the core is out of reset.
+   * - 1
+     - Envelope
+     - Partial squares of I and Q, first part of the compression
+   * - 2
+     - Envelope
+     - Carry-propagate add and the bin register, which addresses the shaping table
+       directly
+   * - 3
+     - Splitter
+     - Shaping table access, the macro latching the stage 2 bin at this edge
+   * - 4
+     - Splitter
+     - g12 of the four shaping gains, their radix-4 Booth digits with one copy per
+       tree (negated for the subtracted product), and one copy of x per tree
+   * - 5
+     - Splitter
+     - Booth selection and three 4:2 compressor levels, one tree each for the real
+       and the imaginary part, sum and carry registered
+   * - 6
+     - Splitter
+     - Parallel-prefix add. The active bank of both branches is read at this edge,
+       addressed by the bin from a stage 5 register.
+   * - 7
+     - Splitter, branches
+     - Drives rounded and saturated to 14 bits, their Booth digits registered per
+       tree in both branch channels. Coefficient words registered raw after the bank
+       select. Bin, x, f and both valid bits registered for the capture.
+   * - 8
+     - Branch
+     - Booth selection and three 4:2 levels for the M own-tap products and the cross
+       product
+   * - 9
+     - Branch
+     - Prefix adds, full-precision complex products
+   * - 10
+     - Branch
+     - Tap sum with the delayed products
+   * - 11
+     - Branch
+     - Rounding to 16 bits and saturation
+   * - 12
+     - Output
+     - Output registers at the east pins
+
+The latency of 12 cycles is constant and equal on both outputs, against the
+specification's bound of 17. The five spare cycles are kept for wire stages between
+regions, which must be added to both branches in equal numbers. They must not absorb
+multiplier depth, because each multiplier stage has to close in one cycle at the slow
+corner with SLVT held to a quarter of the cells (see Timing budget).
+
+Booth digits are formed a stage ahead of their products and registered, so that
+stages 5 and 8 hold only selection and three 4:2 levels. At stage 4 they come from the
+shaping gains, and at stage 7 from the rounded drives, while the coefficient word stays
+raw. The envelope is a folded squarer without Booth recoding, and its compression may
+be split between stages 1 and 2.
+
+The path has no stalls, and gaps in ``tx_valid`` pass through as gaps. ``RUN`` = 0
+clears every valid bit and the branch history in the same cycle, so samples in flight
+are lost, and the forward path then makes no SRAM access.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 22 12 41
+
+   * - Instance
+     - Macro
+     - Word
+     - Contents
+   * - Shaping table
+     - ``fakeram_256x64``
+     - 64 bits
+     - Shaping word of each bin
+   * - Carrier bank 0 and 1
+     - ``fakeram_256x128``
+     - 128 bits
+     - Carrier coefficient word of each bin
+   * - Peaking bank 0 and 1
+     - ``fakeram_256x128``
+     - 128 bits
+     - Peaking coefficient word of each bin
+   * - Capture buffer
+     - ``fakeram_256x128``
+     - 128 bits
+     - Capture word of each captured sample
+
+Each macro sits behind a one-port wrapper (``dpd_sram_256x64``, ``dpd_sram_256x128``)
+with clock, chip enable, write enable, address, write data and read data. Read data
+are valid only in the cycle after an access with chip enable high, since the kit
+model drives unknown data after a cycle without one, and an access that writes
+returns the old word. No write masks are used. Every write is a whole word, which is
+why AXI reaches the tables through staging registers.
+
+Word layouts
+------------
+
+.. list-table:: Shaping word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Carrier gain, I
+   * - [31:16]
+     - Carrier gain, Q
+   * - [47:32]
+     - Peaking gain, I
+   * - [63:48]
+     - Peaking gain, Q
+
+.. list-table:: Coefficient word
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bits
+     - At M = 2
+     - At M = 3
+   * - [31:0]
+     - Own tap 0
+     - Own tap 0
+   * - [63:32]
+     - Own tap 1
+     - Own tap 1
+   * - [95:64]
+     - Cross gain
+     - Own tap 2
+   * - [127:96]
+     - Unused
+     - Cross gain
+
+Field k of a coefficient word is at bits [32k+31:32k], with I in its lower and Q in its
+upper 16 bits. Fields 0 to M-1 are the own taps and field M is the cross gain. At
+M = 2 the engine writes field 3 as zero. An AXI write stores field 3 as given, and
+software must write it as zero.
+
+.. list-table:: Capture word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [15:0], [31:16]
+     - x(n), I and Q
+   * - [45:32], [59:46]
+     - d_c(n), I and Q
+   * - [73:60], [87:74]
+     - d_p(n), I and Q
+   * - [95:88]
+     - b(n)
+   * - [111:96], [127:112]
+     - f(n), I and Q
+
+Capture word n holds x(n), its drives and bin, and the feedback f(n) that was
+registered at the pins at the same edge as x(n).
+
+Ownership
+---------
+
+Every macro is single-ported, so the access rules are part of the design. Which
+bank of a branch is active is set by ``ACTIVE_BANK``, one bit for both branches, which
+is 0 after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Mode
+     - Shaping table
+     - Active banks
+     - Shadow banks
+     - Capture buffer
+   * - ``RUN`` = 1, engine idle
+     - Forward path
+     - Forward path
+     - Table commands
+     - Table commands
+   * - ``RUN`` = 1, engine busy
+     - Forward path
+     - Forward path
+     - Engine
+     - Engine
+   * - ``RUN`` = 0, engine idle
+     - Table commands
+     - Table commands
+     - Table commands
+     - Table commands
+   * - ``RUN`` = 0, engine busy
+     - Table commands
+     - None
+     - Engine
+     - Engine
+
+The forward path makes one read of each memory it owns in every cycle that carries a
+sample. Table commands are executed one at a time, and those that a mode does not
+allow are refused, as given in *Ludlow-DPD interface*, section Table access.
+
+The two banks of a branch hold equal words whenever the engine is idle and
+``SYNC_REQUIRED`` is 0, because every change reaches both. With ``RUN`` = 0 an AXI
+coefficient write goes to both banks of its branch in the same cycle. With ``RUN`` = 1
+every change is made to the shadow bank, made active by a swap at a sample boundary,
+and then repeated on the new shadow bank. For a pass the repeat is the replay, and for
+an AXI write it is a second write of the same staged word. A core reset can stop
+either halfway, so it sets ``SYNC_REQUIRED``, and ``RUN`` = 1 is refused until a
+``SYNC`` command has copied bank 0 into bank 1.
+
+Update engine
+=============
+
+Capture
+-------
+
+An update starts when software writes ``UPDATE`` and the write is accepted (see
+*Ludlow-DPD interface*, section Write rules). On acceptance the engine copies ``STEP``,
+``ALIGN`` and ``PASS_LEN`` into its own registers, clears ``CAPTURE_DONE`` and
+``CAPTURE_ERROR``, and sets ``BUSY``. The pass and its replay use only these copies, so
+a later write to one of the three registers takes effect at the next accepted
+``UPDATE``.
+
+The capture begins in the first cycle in which both capture valid bits of stage 7 are
+high, and then writes capture words 0 to 255 in 256 consecutive cycles. Word 0 holds
+the first such sample. The engine waits for that sample for as long as ``RUN`` stays 1.
+A cycle with either valid bit low after the capture has begun, or ``RUN`` = 0 at any
+time before word 255 is written, aborts the capture. ``CAPTURE_ERROR`` is then set,
+``BUSY`` falls, no pass runs, and both banks are left untouched. A gap cannot be
+skipped, because input and feedback share one word and the feedback offset is a fixed
+number of cycles.
+
+Pass
+----
+
+After word 255 the engine sets ``CAPTURE_DONE`` and runs the pass over the captured
+samples n = M-1 to M-2+L, where L, A and S are the latched ``PASS_LEN``, ``ALIGN`` and
+``STEP``. Sample n reads capture word n for x, drives and bin, and word n+A for the
+feedback. The drives and bins of samples M-2 down to 0, which the taps of the first
+sample need, are loaded from words 0 to M-2 at the start of the pass and again at the
+start of the replay. An ``UPDATE`` is accepted only with L of at least 1 and
+L + A + M - 1 at most 256, which keeps every feedback read inside the buffer.
+
+The error and the delta of a 14-bit complex drive d are::
+
+    e(n)  = x(n) - f(n + A)                               per component, 17 bits
+    pr    = e.re * d.re + e.im * d.im                     e * conj(d), full precision
+    pi    = e.im * d.re - e.re * d.im
+    delta = rnd(pr, 14 + S) + j rnd(pi, 14 + S)           18 bits per component
+
+For captured sample n the carrier branch adds, for k = 0 to M-1, the delta of
+d_c(n-k) to field k of carrier word b(n-k), and the delta of d_p(n) to field M of
+carrier word b(n). The peaking branch mirrors this in the peaking shadow bank, with
+d_p(n-k) for the own taps and d_c(n) for the cross gain. Each component of a field is
+updated as ``g = sat16(g + delta)`` on its full 16-bit stored value, and the other fields
+of the word are written back unchanged.
+
+All updates of sample n are applied before any update of sample n+1. Within one
+sample every update touches a different field, so their order does not matter. The
+result must equal a read-modify-write of each update in turn.
+
+Read-modify-write and forwarding
+--------------------------------
+
+Both branches run in parallel, since their shadow words have the same addresses
+b(n-k). Each branch has one time-shared complex multiplier (``dpd_engine_delta``) for
+its M+1 deltas. For each sample a shadow bank sees M reads (words b(n) down to
+b(n-M+1)) and M writes, because tap 0 and the cross gain share word b(n).
+
+Every read is compared with every write still in flight, and the youngest matching
+write supplies the word in place of the SRAM. This covers b(n) = b(n-1),
+b(n) = b(n-2) at M = 3, three equal bins, and hits across successive samples, so the
+hardware gives exactly the result of the sequential rule above.
+
+Engine schedule
+---------------
+
+In steady state the engine takes exactly 2M+3 core cycles per captured sample. Within
+one sample period each shadow bank makes its M reads and M writes, and the three
+further cycles hold the capture reads and the distance from a read to the write of
+the same word. The capture buffer is read for word n and for word n+A.
+
+The cycle-by-cycle table of one sample period is given by the engine design and will
+be entered here from it.
+
+.. list-table:: One sample period at M = 2
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Cycle
+     - Shadow banks
+     - Capture buffer
+     - Delta multiplier
+   * - 0 to 6
+     - Given by the engine design
+     - Given by the engine design
+     - Given by the engine design
+
+Commit and replay
+-----------------
+
+After the last write of the pass has landed, the engine sets ``COMMIT_PENDING`` and
+waits for ``SWAP``. It commits at once instead if ``AUTO_SWAP`` is set, or is set while
+it waits. The commit toggles ``ACTIVE_BANK`` for both branches at a sample boundary, in
+a cycle in which the engine makes no shadow access. The replay then runs the same pass,
+with the same latched parameters and from the same captured samples, into the new
+shadow bank. The deltas depend only on captured data, so the replay leaves both banks
+equal. ``BUSY`` falls when the last write of the replay has landed.
+
+While the pass waits for its commit, ``BUSY`` stays set, so ``UPDATE`` and every
+coefficient command are refused. The capture buffer is not written again until the
+next accepted ``UPDATE``, which lets software read the captured samples afterwards.
+
+A core reset returns the engine to idle at once. SRAM contents survive it, so the
+banks of a branch may differ afterwards, and ``SYNC_REQUIRED`` is set.
+
+Pass cycle count
+----------------
+
+``PASS_CYCLES`` holds the core cycles of the last completed pass, counted from the
+first engine access of the pass to the cycle in which its last write lands. Two passes
+of L1 and L2 samples therefore differ by (2M+3)(L2 - L1) cycles, which is how the
+testbench measures the engine's rate.
+
+Protocol models
+===============
+
+The swap, the replay and the engine's read-modify-write pipeline form a memory
+protocol with ordering and replay rules, so they are model-checked before their RTL
+is written. The models, the properties they check, what they leave out and what they
+found are described in *Ludlow-DPD protocol models*.
+
+Clocks and resets
+=================
+
+``core_clk`` is ten times the 122.88 MHz radio reference. ``axi_clk`` is divided from
+the same source, so both clocks are timed as synchronous, every path between them is a
+single-cycle path, and the block contains no synchronizer. An AXI-to-core path has
+813.8 ps, and a core-to-AXI path has 813.8 or 1627.6 ps according to the core edge that
+launches it. On every second core edge both clocks rise together, which gives each
+crossing a same-edge hold check.
+
+Transfer between the clocks
+---------------------------
+
+The AXI domain holds only the AXI4-Lite slave. The registers, the table access and all
+other logic are in the core domain, and every access crosses as one request. The
+slave holds the address, data and kind of the access in ``axi_clk`` registers and
+toggles a request flag. The core takes the request only when the request and
+acknowledge flags differ, neither reset is asserted and no command is executing. It
+answers by placing the response code and read data in core registers and copying the
+request flag into the acknowledge flag. The slave copies the answer into its own
+output registers when it sees the flags equal.
+
+Resets
+------
+
+Each reset port is registered twice in its own domain (``dpd_reset_tree``, with no
+reset on its two flops). Every flop with a reset takes its synchronous reset from the
+second register, and the other domain reads the same register. A reset therefore
+takes effect at the second edge of its clock after the port is first sampled low, and
+it lasts as long as the port is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - Registers (``SYNC_REQUIRED`` set), engine, forward path and history, the
+       acknowledge flag. The slave, on seeing it, clears the request flag, holds its
+       ready outputs low and ends a transfer already handed to the core with SLVERR.
+     - SRAM contents, the slave's other state
+   * - ``axi_rst_n``
+     - Slave state with any response not yet given, the request flag. The core
+       completes a command it has already taken, drops its answer and then clears the
+       acknowledge flag.
+     - All core state, the forward path keeps running
+
+Without these rules an AXI reset would clear the two flags one core cycle apart, and
+the running core would take the held command a second time. Completing a command that
+was already taken keeps the banks equal when a live coefficient write is under way.
+
+Every flop with a reset must sample it at an edge of its own clock. The AXI domain
+samples every second core edge, so a core reset has to last one AXI period to reach
+the slave, and an AXI reset of one AXI period is seen by two core edges. The
+specification adds one AXI period of margin to both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Least length that clears both domains
+     - Specified minimum
+   * - ``core_rst_n``
+     - 2 ``core_clk`` cycles
+     - 4 ``core_clk`` cycles
+   * - ``axi_rst_n``
+     - 1 ``axi_clk`` cycle
+     - 2 ``axi_clk`` cycles (4 ``core_clk`` cycles)
+
+The tree also delays the release by two cycles of the reset's clock. The slave holds
+its ready outputs low until then, so an access offered in the first cycle after a
+reset ends simply waits.
+
+Clock gating
+============
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``dpd_clock_gate`` wrapper, with
+their test enable on ``scan_en``. Each forward stage is gated by its incoming valid
+bit, and the engine, capture, table staging and AXI registers by their load enables.
+A synchronous reset reaches only a flop that is clocked. A gate whose flops have a
+reset or clear value therefore also opens while its local reset is asserted, and in
+the forward path while ``RUN`` = 0.
+
+Test
+====
+
+The block has full scan with eight chains, stitched by placement. Chain 7 holds the
+AXI domain alone and chains 0 to 6 the core domain, so that no chain crosses between
+clock trees. The RTL does not read ``scan_in`` and ties ``scan_out`` to 0, and the
+chains are inserted in the layout. The ASAP7 scan flop has only an inverted output,
+so a bit reaches ``scan_out`` inverted once for every flop it passes, and the scan
+shift simulation allows for each chain's length.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a 2:1 rectangle, long west to east, sized for a starting utilization of
+54% counting macros and fixed at RTL freeze. The macros take 7,720 um², five 256x128
+macros of 16.72 by 84 um (1,404.5 um² each) and one 256x64 macro of 16.72 by 42 um
+(702.2 um²). With the planned 4,000 um² of cells the 11,720 um² need a core of
+21,700 um², or 208 by 104 um. The regions below are drawn for a first cut of 210 by
+105 um, which gives 53%. The cell area is the plan's estimate. The first synthesis
+sets the real figure, and this section will be updated with it.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Region, west to east
+     - Width (um)
+     - Contents
+   * - West
+     - 31
+     - Port registers, envelope, input and feedback delay columns, the shaping table
+       (MY, pins east) on the south edge with 14 um of rows west of it
+   * - Splitter
+     - 20
+     - Gain registers, splitter multipliers, drive rounding, capture word, the
+       engine's error and delta control
+   * - Capture buffer (R0, pins west) and carrier bank 0 (MY, pins east)
+     - 33.44
+     - Back to back, abutted
+   * - Carrier channel
+     - 30
+     - Drive and coefficient registers, carrier multipliers, tap sum, rounding,
+       carrier read-modify-write
+   * - Carrier bank 1 (R0) and peaking bank 0 (MY)
+     - 33.44
+     - Back to back, abutted
+   * - Peaking channel
+     - 30
+     - As the carrier channel
+   * - Peaking bank 1 (R0)
+     - 16.72
+     -
+   * - East
+     - 15.4
+     - Output transport and port registers
+
+The widths add up to 210 um. After the first synthesis each region's width is set
+from the cell area of its units, so that no region's local density at placement
+exceeds about 55%. The channels and the splitter are the densest regions, and their
+logic may extend into the north strip above them. The East region needs only its
+14 um minimum.
+
+All six macros stand on the south core edge, so the 21 um north strip above the 84 um
+macros runs unbroken for the clock spine, the AXI logic and the west-to-east
+transport. A macro has its pins on one vertical edge, the west edge in R0 and the east
+edge in MY, facing the logic that uses it, and a pair of banks faces across the channel
+that holds its branch. Read data occupy the lower 37 um of each pin edge, write data
+the next 37 um, and address, enables and clock the top 10 um. The coefficient
+registers therefore sit low in each channel, with the read-modify-write logic above
+them. Macros either abut or leave at least 14 um, because a narrower row gets no tap
+cell.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``tx_*`` on the north half, ``fb_*`` on the south half
+     - 66
+     - M4
+   * - East
+     - ``carrier_*`` on the north half, ``peaking_*`` on the south half
+     - 66
+     - M4
+   * - North
+     - ``s_axi_*`` on both sides of the middle, ``core_clk``, ``axi_clk``,
+       ``core_rst_n`` and ``axi_rst_n`` at the middle
+     - 110
+     - M5
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out`` in the spans between macros
+     - 17
+     - M5
+
+The pins of a bus are placed in bit order. The macros cover most of the south edge,
+which leaves the splitter region and the two channels for the scan pins.
+
+Routing and power
+-----------------
+
+Signal routing uses M1 to M7. The power grid has M1 and M2 followpin rails and M8
+and M9 straps, with stacked vias down to the rails and to the macros' M4 supply pins,
+and its block pins on M9. The static drop must stay under 3% of the supply on each
+rail, taking 3 mW for each 256x128 macro and 2 mW for the 256x64 macro, 17 mW in all.
+
+Slice placement
+---------------
+
+The project's own script places every forward-path pipeline register before global
+placement. Each stage is a column at its region's x, with its bits in the order of the
+pins they come from, and the placer fills the logic in around the columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Stages
+     - Region
+   * - 0 to 2
+     - West, with the delay columns of x and f (stage 3 is the shaping table's own
+       access)
+   * - 4 to 6, capture word
+     - Splitter
+   * - 7 to 11
+     - Carrier and peaking channels, one set each
+   * - 12
+     - East
+
+After routing and repair no scripted register may lie more than 2 um from its site,
+and the slice report gives the largest displacement.
+
+Clock structure
+===============
+
+The clocks enter at the middle of the north edge. ``core_clk`` runs in a placed
+west-to-east spine in the north strip with one tap for each region, and the tree
+builder makes the leaves below each tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Rule
+     - Reason
+   * - SRAM clock pins ahead of the registers by at least 40 ps at the fast corner
+       (about 65 ps at the slow corner)
+     - Covers the macros' 50 ps hold on every input and gives the read the same margin
+   * - ``axi_clk`` leaves on the same spine, insertion delay within 30 ps of the
+       ``core_clk`` mean at both corners
+     - Every crossing bit meets its same-edge hold check without repair
+   * - Port registers on the west and east edges within 40.7 ps (5% of the period)
+       of the mean arrival over all ``core_clk`` registers
+     - The port budgets hold at every port register, so the spine is balanced end
+       to end
+   * - Clock-pin slew under 60 ps at the typical corner
+     - Limit of the sign-off clock check for ASAP7
+
+The SRAM hold requirement is 50 ps plus 8 ps of hold uncertainty. With the SRAM clock
+40 ps early, a launching register needs only 18 ps from its clock edge, which its
+clock-to-output of about 40 ps at the fast corner exceeds, so none of the 764 SRAM
+inputs needs a hold buffer. These SRAM figures rest on the typical-only model and are
+estimates. In the same way a skew of at most 30 ps between the two clocks plus the
+8 ps uncertainty stays below that clock-to-output. A short local tree for ``axi_clk``,
+about 100 ps deep against a core tree of about 300 ps, would leave about 130 ps of hold
+to repair at the slow corner on every crossing bit.
+
+Timing budget
+=============
+
+Stage budget
+------------
+
+.. list-table:: One core stage at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 813.8
+   * - Setup uncertainty, 3%
+     - -24.4
+   * - LVT scan-flop clock-to-output at 3 fF
+     - -78 to -84
+   * - Setup
+     - -31 to -35
+   * - 5% derate on clock-to-output, logic and wire and on unshared clock branches
+     - about -45
+   * - Left for logic and wire
+     - about 625
+
+An LVT XOR2 takes about 45 ps at the 3.7 fF it sees inside a tree, so a 4:2
+compressor level, three XOR delays deep, costs about 135 ps.
+
+.. list-table:: Multiplier stage (5 and 8)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Fan-out of the registered Booth digits
+     - about 50
+   * - Partial-product selection
+     - about 80
+   * - Three 4:2 levels at their loads
+     - about 410
+   * - Wire
+     - about 20
+   * - Total
+     - about 560
+
+This leaves about 65 ps. Booth encoding inside the stage, about 95 ps with its
+fan-out, would leave about 20 ps, and a fourth 4:2 level would overrun by about 70 ps,
+which is why recoding moves a stage earlier. A 12-bit gain gives six radix-4 digits and
+a 14-bit drive seven, so the real or imaginary part of a complex product has 12 or 14
+rows with their sign rows, at most 16, and three 4:2 levels reduce 16 rows to two.
+
+SRAM paths
+----------
+
+The SRAM model is typical-only, so the figures in this section are estimates. Its
+read takes 218 ps, or 240 ps with the 10% derate that applies to a typical-only view,
+and its setup is 50 ps on every input. With the SRAM clock 65 ps ahead at the
+slow corner, read data settle 175 ps after the registers' clock edge. The coefficient
+register of stage 7 samples at 813.8 - 24.4 - 35 = 754.4 ps, which leaves about 580 ps
+for the bank select and the wire to the channel. Address and write data leave a
+register after 84 ps and must arrive 50 ps before an SRAM clock that is 65 ps early,
+which leaves about 590 ps.
+
+Port budgets
+------------
+
+Every data port is registered at the pin, with no logic between the flop and the pin.
+All figures are in ps, and the derate column is 5% of a pin path of about 200 ps. The
+inside figure is the time left for the pin buffer and the wire between the pin and its
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 13 13 18 10 12
+
+   * - Ports
+     - Period
+     - Outside
+     - Uncertainty
+     - Register
+     - Derate
+     - Inside
+   * - ``tx_*``
+     - 813.8
+     - 285
+     - 24.4
+     - setup 35
+     - 10
+     - about 460
+   * - ``fb_*``
+     - 813.8
+     - 410
+     - 24.4
+     - setup 35
+     - 10
+     - about 335
+   * - ``carrier_*``, ``peaking_*``
+     - 813.8
+     - 325
+     - 24.4
+     - clock-to-output 84
+     - 10
+     - about 370
+   * - ``s_axi_*`` inputs
+     - 1627.6
+     - 900
+     - 48.8
+     - setup 35
+     - 10
+     - about 635
+   * - ``s_axi_*`` outputs
+     - 1627.6
+     - 900
+     - 48.8
+     - clock-to-output 84
+     - 10
+     - about 585
+   * - ``core_rst_n``
+     - 813.8
+     - 406.9
+     - 24.4
+     - setup 35
+     - 10
+     - about 340
+   * - ``axi_rst_n``
+     - 1627.6
+     - 813.8
+     - 48.8
+     - setup 35
+     - 10
+     - about 720
+
+Size and memory depth
+=====================
+
+The cell count is set by the multipliers. At M = 2 the block has 2 splitter, 6 branch
+and 2 engine complex multipliers, and M = 3 adds two branch multipliers, beside about
+5,000 flops before scan. ``MEMORY_DEPTH`` is set to 2 for now. The first synthesis
+counts the cells, and M is then set to 2 or 3, whichever brings the placed count
+nearest 50,000, after which the floorplan is resized from that count.
