@@ -1,0 +1,50 @@
+# core_clk
+create_clock -name core_clk -period 813.8 [get_ports core_clk]
+set_clock_uncertainty -setup 24.414 [get_clocks core_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
+
+# axi_clk, rising edges on every second core_clk edge
+create_clock -name axi_clk -period 1627.6 [get_ports axi_clk]
+set_clock_uncertainty -setup 48.828 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8.0 [get_clocks axi_clk]
+
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/environment.sdc
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set axi [at_mean_arrival axi_clk]
+
+# transmit input
+set_input_delay {*}$core -max 285.0 [get_ports {tx_valid tx_i[*] tx_q[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {tx_valid tx_i[*] tx_q[*]}]
+
+# feedback input
+set_input_delay {*}$core -max 410.0 [get_ports {fb_valid fb_i[*] fb_q[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {fb_valid fb_i[*] fb_q[*]}]
+
+# drives
+set_output_delay {*}$core -max 325.0 [get_ports {carrier_* peaking_*}]
+set_output_delay {*}$core -min 0.0 [get_ports {carrier_* peaking_*}]
+
+# axi4-lite
+set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rresp[*] s_axi_rdata[*]}]
+set_input_delay {*}$axi -max 900.0 $axi_inputs
+set_input_delay {*}$axi -min 0.0 $axi_inputs
+set_output_delay {*}$axi -max 900.0 $axi_outputs
+set_output_delay {*}$axi -min 0.0 $axi_outputs
+
+# resets
+set_input_delay {*}$core -max 406.9 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$axi -max 813.8 [get_ports axi_rst_n]
+set_input_delay {*}$axi -min 0.0 [get_ports axi_rst_n]
+
+# scan ports
+set_input_delay {*}$core -max 162.8 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max 162.8 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,79 @@
+set design ludlow_dpd
+set threads 8
+set build_dir $::env(BUILD_DIR)
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x128 fakeram_256x64}
+
+# Liberty by threshold and corner. ABC rejects a first library with fewer than three cell classes and then maps without
+# inverters, so the SIMPLE library must come first.
+set vt_tags {L SL}
+set corner_tag SS
+proc corner_libs {vt corner} {
+  global lib_dir
+  set name [dict get {L LVT R RVT SL SLVT} $vt]
+  return [list \
+    $lib_dir/asap7sc7p5t_SIMPLE_${name}_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${name}_${corner}_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${name}_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${name}_${corner}_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${name}_${corner}_nldm_220123.lib]
+}
+
+# synthesis
+set clock_period_ps 813.8
+set synth_vt L
+set keep_hierarchy_gates 1000
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+# the platform's congestion list, the scan and gate cells, and DFFHQx4, which has no scan twin
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# floorplan
+# Regions west to east, each with the instance paths of the logic that it holds; the longest matching pattern wins.
+# Cells that match none are placed in the north strip over the macros.
+set regions {
+  west {u_forward.u_envelope.*}
+  splitter {u_forward.* u_forward.u_splitter.* u_engine.*}
+  carrier {u_forward.u_carrier.* u_engine.carrier_rmw.*}
+  peaking {u_forward.u_peaking.* u_engine.peaking_rmw.*}
+  east {}
+}
+set west_rows 14.0
+set east_minimum 14.0
+set target_utilization 0.54
+set aspect_ratio 2.0
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+# The core origin sits on both the row pitch and the M4 track pitch, so that macro pins on the south edge fall on tracks.
+set die_margin 2.16
+set macro_row_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set region_density 0.55
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# power grid
+set strap_width 0.8
+set strap_pitch 10.8
+set rail_strap_width 0.08
+
+# placement and repair, with SLVT barred until a path needs it
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_SL}
+set place_density 0.62
+set cell_padding 1
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# checks and reports
+set utilization_tolerance 1.0
+set region_density_limit 0.60
+set slvt_limit_pct 25.0
+set displacement_limit 2.0
+set report_slack_margin 50.0
