@@ -43,8 +43,14 @@ set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$axi -max 813.8 [get_ports axi_rst_n]
 set_input_delay {*}$axi -min 0.0 [get_ports axi_rst_n]
 
-# scan ports
-set_input_delay {*}$core -max 162.8 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 162.8 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# scan ports, chain 7 on axi_clk
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 162.8 $core_scan_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_output_delay {*}$core -max 162.8 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_input_delay {*}$axi -max 325.5 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axi -max 325.5 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi -min 0.0 [get_ports {scan_out[7]}]

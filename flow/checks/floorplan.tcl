@@ -210,6 +210,25 @@ proc scan_source {iterm} {
     set net [[$inst findITerm A] getNet]
   }
 }
+proc source_net {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
 set scan_enable [$block findNet scan_en]
 set flops 0
 set own 0
@@ -219,7 +238,7 @@ foreach inst [$block getInsts] {
     fail "scan: [$inst getName] is a plain flop"
   }
   if {[string match SDF* $master] || [string match ICG* $master]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[source_net [[$inst findITerm SE] getNet]] ne $scan_enable} {
       fail "scan: [$inst getName]/SE is not on scan_en"
     }
   }
