@@ -1,0 +1,40 @@
+interface ludlow_dpd_ports;
+
+  logic core_clk;
+  logic axi_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic tx_valid;
+  logic [15:0] tx_i;
+  logic [15:0] tx_q;
+  logic fb_valid;
+  logic [15:0] fb_i;
+  logic [15:0] fb_q;
+  logic carrier_valid;
+  logic [15:0] carrier_i;
+  logic [15:0] carrier_q;
+  logic peaking_valid;
+  logic [15:0] peaking_i;
+  logic [15:0] peaking_q;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+endinterface
