@@ -47,7 +47,7 @@ Plan review
        = 0 or ``PASS_LEN`` + ``ALIGN`` + M - 1 above 256 is refused. The history of
        the first sample is loaded from words 0 to M-2 for the pass and for the
        replay.
-     - Testbench run range, at both ends of the range and one step beyond it.
+     - Testbench run limits, at both ends of the range and one step beyond it.
    * - R3
      - The core alone is reset while ``carrier_valid`` = 1 and ``carrier_i`` =
        0x1234. The reset clears the valid bits, the stage gates close, and the output
@@ -110,7 +110,7 @@ Plan review
      - medium
      - A capture needs 256 consecutive cycles with both valid bits high. A gap aborts
        it, sets ``CAPTURE_ERROR`` and runs no pass.
-     - Testbench run capture, with a gap in each stream during a capture.
+     - Testbench run gaps, with a gap in each stream during a capture.
    * - R9
      - At M = 3 the carrier channel holds four complex products (about 1,240 um²),
        tap sums, rounding and registers (290 um²) and the read-modify-write
@@ -135,8 +135,8 @@ Plan review
        210.6 um of a 210 um core. A 25 um West region left an 8.28 um row beside the
        shaping table, which gets no tap.
      - low
-     - The West region is 31 um wide with 14 um of rows west of the table, and the
-       region widths add up to 210 um.
+     - The West region keeps 14 um of rows west of the table, and the region widths
+       add up to the core width.
      - Floorplan check in CI.
 
 Review of the revised plan
@@ -162,7 +162,8 @@ The revised plan was reviewed in the same way, and three more cases were found.
      - The engine latches ``STEP``, ``ALIGN`` and ``PASS_LEN`` when it accepts
        ``UPDATE``, and the pass and its replay use only those copies. Later writes are
        accepted and take effect at the next ``UPDATE``.
-     - Testbench run params.
+     - Testbench run swap, which rewrites ``STEP``, ``ALIGN`` and ``PASS_LEN`` before
+       the commit.
    * - S2
      - The core is reset during a pass, a replay, or a live coefficient write between
        its shadow write and its second write. The SRAMs keep what was written, so the
@@ -182,4 +183,54 @@ The revised plan was reviewed in the same way, and three more cases were found.
      - medium
      - ``UPDATE`` is refused unless the written ``RUN`` is 1, and ``RUN`` = 0 before
        the last capture word is written aborts the capture with ``CAPTURE_ERROR``.
-     - Testbench run capture.
+     - Testbench run gaps, which clears ``RUN`` during a capture and while one waits.
+       ``UPDATE`` with ``RUN`` = 0 is refused in run registers only before ``SYNC``,
+       where ``SYNC_REQUIRED`` refuses it as well.
+
+Weaknesses of the implementation
+================================
+
+The RTL and the testbench left three weaknesses, which are kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The slave launches AWREADY and WREADY, or ARREADY, at the last AXI edge
+       before it sees a core reset. The master completes the handshake in that
+       cycle, up to two core cycles into the core reset, so a transfer is accepted
+       while the core is in reset.
+     - low
+     - None, because READY is registered and cannot fall in the cycle in which the
+       reset arrives. The transfer has no effect and gets SLVERR with RDATA 0, and
+       *Ludlow-DPD interface* states the window.
+     - Testbench run core_reset, with the reset in each cycle of a table write and of
+       a read.
+   * - I2
+     - ARVALID is still high in the first cycle of a two-cycle AXI reset. ARREADY is
+       high in the first cycle after the reset ends, while the slave is still in
+       reset, and a read started in that cycle completes its address handshake and
+       gets no response.
+     - low
+     - None in the block. AXI requires VALID to be low during reset, and the
+       integration notes require the master to drop all VALIDs while ``axi_rst_n``
+       is low.
+     - *Ludlow-DPD integration notes*, section Resets. No test, since the case lies
+       outside AXI.
+   * - I3
+     - The engine compares each read only with the address of the previous update,
+       while the rule compares every write in flight. A schedule with two writes in
+       flight at one read, for example with reads one cycle apart, would lose an
+       update whenever the older write matches.
+     - medium
+     - The schedule keeps reads at least two cycles apart and each write 4 cycles
+       after its read, so only the previous update can be in flight at a read. The
+       specification states this as the condition for the single comparison.
+     - Pipeline model, which compares with the previous read in the same way.
+       Testbench run bins, against the reference model.

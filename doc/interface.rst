@@ -130,19 +130,34 @@ used only by the capture, which pairs it with the transmit sample taken at the s
 edge.
 
 While ``RUN`` = 0 the transmit stream is dropped and both outputs are invalid and zero.
-Clearing ``RUN`` loses every sample that has not yet reached the outputs, and the first
-sample after ``RUN`` is set again has zero history.
+A ``CTRL`` write that changes ``RUN`` takes effect on the streams at the core edge at
+which its BVALID rises, which is the sixth core edge after its address handshake.
+When ``RUN`` is set, the first transmit sample that can be taken is the one sampled at
+that edge, and it starts with zero history. When ``RUN`` is cleared, no sample is taken
+at that edge, both outputs are invalid and zero from it, and any sample that has not
+left the block before it is lost.
 
 AXI4-Lite slave
 ===============
 
-The slave serves one transfer at a time. AWREADY and WREADY rise together, for one
-cycle, when AWVALID and WVALID are both high and the slave is idle. ARREADY rises for
-one cycle when ARVALID is high, the slave is idle and AWVALID and WVALID are not both
-high, so a write that is valid in the same cycle as a read goes first. BVALID and
-RVALID are held until BREADY and RREADY. The slave is idle again once the response
-handshake has completed. Every access, to a register or to a table, is executed in
-the core domain, and its response follows its execution.
+The slave serves one transfer at a time and registers its VALID inputs at the pins.
+When AWVALID and WVALID are both high in cycle 0 and the slave is idle, AWREADY and
+WREADY are high together in cycle 2 only, and the handshake is at the end of cycle 2.
+ARREADY is high in the same way when ARVALID is high and AWVALID and WVALID are not
+both high, so a write that is valid in the same cycle as a read goes first. A write
+holds back a read only when both its VALIDs are high, and AWVALID alone does not.
+
+In cycle 3 the slave checks that the VALIDs were still high at the handshake. An
+attempt in which VALID fell while READY was high, as it may in a master that is being
+reset, is dropped. It has no effect and gets no response.
+
+BVALID and RVALID are held until BREADY and RREADY. RDATA is not defined while RVALID
+is low. The slave is idle from the cycle after the response handshake, and if the next
+VALID is already high then, READY is high in the second cycle after the handshake
+cycle. A register access with BREADY or RREADY held high therefore occupies the slave
+for at least 6 cycles from one READY to the next. Every access, to a register or to a
+table, is executed in the core domain, and its response follows its execution, as
+given in Transfer latency.
 
 Addresses are byte addresses with bits [1:0] ignored. BRESP and RRESP are OKAY (0b00)
 or SLVERR (0b10), and RDATA is 0 with SLVERR. An access that is refused ends with
@@ -342,7 +357,7 @@ are given in *Ludlow-DPD specification*, section Memories.
      - Effect
    * - WRITE (1)
      - 0
-     - ``RUN`` = 0
+     - ``RUN`` = 0, also with ``BUSY`` = 1
      - ``TABLE_DATA1``:``TABLE_DATA0`` written to the shaping word
    * - WRITE (1)
      - 1, 2
@@ -360,13 +375,15 @@ are given in *Ludlow-DPD specification*, section Memories.
      -
    * - READ (2)
      - 0
-     - ``RUN`` = 0
+     - ``RUN`` = 0, also with ``BUSY`` = 1
      - The shaping word is loaded into ``TABLE_DATA0`` and ``TABLE_DATA1``, and
        ``TABLE_DATA2`` and ``TABLE_DATA3`` are set to 0.
    * - READ (2)
      - 1, 2
      - ``BUSY`` = 0
-     - The shadow bank's word is loaded into ``TABLE_DATA0`` to ``TABLE_DATA3``.
+     - The word of bank 1 - ``ACTIVE_BANK`` of the branch, which is the shadow bank,
+       is loaded into ``TABLE_DATA0`` to ``TABLE_DATA3``. This holds with ``RUN`` = 0
+       as well.
    * - READ (2)
      - 3
      - ``BUSY`` = 0
@@ -379,8 +396,9 @@ are given in *Ludlow-DPD specification*, section Memories.
      - any
      - ``RUN`` = 0 and ``BUSY`` = 0
      - Every word of bank 0 is copied into bank 1 in both branches, then
-       ``SYNC_REQUIRED`` is cleared. The response follows the last copy, about 512
-       core cycles later.
+       ``SYNC_REQUIRED`` is cleared. The staging registers are left unchanged. The
+       response follows the last copy, 516 core cycles after the core takes the
+       command.
    * - 0
      - any
      - never
@@ -405,7 +423,8 @@ Resets
 
 Each reset is registered twice in its own domain, so it takes effect at the second edge
 of its clock after the port is first sampled low and ends at the second edge after the
-port is first sampled high. The other domain follows at its next edge.
+port is first sampled high. The other domain reads the output of that register at the
+edges of its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +449,53 @@ port is first sampled high. The other domain follows at its next edge.
 
 No port accepts a transfer while the logic behind it is in reset. An access offered in
 the first cycle after a reset ends waits until the slave raises its ready outputs.
+
+Reset timing
+------------
+
+For each reset, e is the first edge of the reset's clock at which the port is sampled
+low, and r the first edge at which it is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Reset
+     - Outcome
+     - Edges
+   * - ``core_rst_n``
+     - All core flops with a reset take their reset values.
+     - Core edges e+2 to r+1
+   * - ``core_rst_n``
+     - ``carrier_*`` and ``peaking_*`` are invalid and zero.
+     - From core edge e+2
+   * - ``core_rst_n``
+     - The slave holds AWREADY, WREADY and ARREADY low and clears its request flag.
+       A transfer that it has accepted gets SLVERR, with RDATA 0, at the first of
+       these edges.
+     - From the first AXI edge after core edge e+1. READY rises at the first AXI
+       edge after core edge r+1 at the earliest.
+   * - ``axi_rst_n``
+     - All slave outputs are low, and no transfer is accepted.
+     - From AXI edge e+2. READY rises at AXI edge r+2 at the earliest.
+   * - ``axi_rst_n``
+     - The core takes no command.
+     - After AXI edge e+1, up to AXI edge r+1
+
+A command that the core took before an AXI reset completes with all its effects, and
+one that it had not taken has none, so a command caught by an AXI reset takes effect
+completely or not at all. A response launched before AXI edge e+2 can still be shown
+in the first two cycles of an AXI reset.
+
+READY is registered, so a READY launched at the last AXI edge before the slave sees a
+core reset stays high for one cycle, and a handshake in it can complete as late as core
+edge e+3. Such a transfer has no effect and gets SLVERR with RDATA 0.
+
+AWVALID, WVALID and ARVALID must be low while ``axi_rst_n`` is low, as AXI requires. If
+AWVALID and WVALID, or ARVALID, are still high in the first cycle of an AXI reset of two
+cycles, READY can be high in the first cycle after the reset ends, while the slave is
+still in reset. An access that the master starts in that cycle completes its address
+handshake but is not executed and gets no response.
 
 Requests that meet
 ==================
@@ -461,6 +527,8 @@ Requests that meet
        ``UPDATE``, and the next ``UPDATE`` is judged on the new values.
    * - A shaping table command while ``RUN`` = 1
      - Refused.
+   * - A shaping table command while ``RUN`` = 0 and ``BUSY`` = 1
+     - Accepted, because the engine does not use the shaping table.
    * - A coefficient READ (``TABLE_SEL`` 1, 2) while ``RUN`` = 1 and ``BUSY`` = 0
      - Returns the shadow bank's word, and the forward path is not affected.
    * - A capture READ (``TABLE_SEL`` 3) while ``RUN`` = 1 and ``BUSY`` = 0
@@ -519,7 +587,7 @@ at the first core edge at which it sees the flags differ with neither reset asse
      - SLVERR. The command stops, SRAM writes already made stay, and
        ``SYNC_REQUIRED`` = 1.
      - Completed with all its register and SRAM effects, with no response. A new
-       access waits until it completes, up to about 512 core cycles for a ``SYNC``.
+       access waits until it completes, up to 516 core cycles for a ``SYNC``.
      - The command stops, with no response.
    * - Answered, not yet seen by the slave
      - SLVERR if the slave sees the reset no later than the answer. The command has
@@ -534,33 +602,62 @@ at the first core edge at which it sees the flags differ with neither reset asse
 Transfer latency
 ================
 
-The cycle counts below are measured on the RTL and will be filled in from it.
+The core takes a command at core edge T, the third core edge after the address
+handshake, and judges it on the values of the cycle that starts at T. The slave
+presents the response at the first AXI edge after the core has answered. The next
+READY follows the response handshake as given in AXI4-Lite slave.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 18 36
 
    * - Access
-     - ``axi_clk`` cycles from the address handshake to BVALID or RVALID
-     - ``axi_clk`` cycles from the response handshake to the next ready
-   * - Register write
-     - to be filled in from the RTL
-     - to be filled in from the RTL
-   * - Register read
-     - to be filled in from the RTL
-     - to be filled in from the RTL
+     - Core answer
+     - BVALID or RVALID, AXI edges after the address handshake
+   * - Register write or read
+     - T+2
+     - 3
    * - Refused access
-     - to be filled in from the RTL
-     - to be filled in from the RTL
+     - T+2
+     - 3
    * - WRITE with ``RUN`` = 0
-     - to be filled in from the RTL
-     - to be filled in from the RTL
+     - T+2
+     - 3
    * - WRITE of a coefficient word with ``RUN`` = 1
-     - to be filled in from the RTL
-     - to be filled in from the RTL
+     - T+3
+     - 4
    * - READ
-     - to be filled in from the RTL
-     - to be filled in from the RTL
+     - T+4
+     - 4
    * - ``SYNC``
-     - to be filled in from the RTL
-     - to be filled in from the RTL
+     - T+516
+     - 260
+
+.. list-table:: Effects in the core
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Access
+     - Effect
+   * - Register write
+     - The register holds the new value from edge T+2.
+   * - Register read
+     - Returns the value held in the cycle before edge T+2.
+   * - ``UPDATE``
+     - The engine latches ``STEP``, ``ALIGN`` and ``PASS_LEN`` at edge T+3, and the
+       capture waits from the cycle that starts there.
+   * - ``SWAP``, or ``AUTO_SWAP`` written while ``COMMIT_PENDING`` = 1
+     - ``ACTIVE_BANK`` toggles at edge T+4.
+   * - WRITE with ``RUN`` = 0
+     - The SRAM write, to both banks for ``TABLE_SEL`` 1 and 2, is made at edge T+2.
+   * - WRITE of a coefficient word with ``RUN`` = 1
+     - The shadow write is made and ``ACTIVE_BANK`` toggles at edge T+2, and the
+       second write is made at edge T+3. A forward coefficient read at edge T+2 or
+       earlier gets the old word, and one at edge T+3 or later the new word.
+   * - READ
+     - The SRAM is read at edge T+2, and ``TABLE_DATA0`` to ``TABLE_DATA3`` are
+       loaded at edge T+4.
+   * - ``SYNC``
+     - One bank 0 word is read in each cycle, the 256 carrier words first and then
+       the 256 peaking words, and each is written to bank 1 two cycles after its
+       read. ``SYNC_REQUIRED`` clears at edge T+516.

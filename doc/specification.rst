@@ -7,14 +7,14 @@ transmit stream from crest-factor reduction, splits it into a carrier drive and 
 peaking drive, predistorts each drive with a memory polynomial indexed by the
 envelope of the input, and adapts the coefficients by LMS from the combined feedback
 of the observation receiver. The block is hardened flat in ASAP7 as ``ludlow_dpd`` at
-1228.8 MHz, with about 50,000 placed cells and six SRAM macros. The transmitter chip
+1228.8 MHz, with about 48,700 placed cells and six SRAM macros. The transmitter chip
 places eight copies, one for each antenna path.
 
 Samples arrive one per core cycle and leave on both outputs a constant 12 cycles
 later. Software loads the tables, starts updates and commits them through an
 AXI4-Lite slave. Ports, registers and the outcome of every access are specified in
-*Ludlow-DPD interface*. The targets are held as the specification's limits in
-``signoff/ludlow_dpd.limits.toml``.
+*Ludlow-DPD interface*, and what the chip needs to place and connect the block is given
+in *Ludlow-DPD integration notes*. The targets are held as the specification's limits.
 
 Names
 =====
@@ -47,7 +47,7 @@ Names
      - A 10 ns test clock on both clock pins, ``scan_en`` = 1
    * - Parameter
      - ``MEMORY_DEPTH``
-     - M, the own taps of each branch, 2 or 3 (package ``ludlow_dpd_pkg``)
+     - M, the own taps of each branch, 2 or 3, set to 2 (package ``ludlow_dpd_pkg``)
 
 Number formats and arithmetic
 =============================
@@ -180,8 +180,9 @@ at edge t appears on ``carrier_*`` and ``peaking_*`` after edge t+12.
    * - 7
      - Splitter, branches
      - Drives rounded and saturated to 14 bits, their Booth digits registered per
-       tree in both branch channels. Coefficient words registered raw after the bank
-       select. Bin, x, f and both valid bits registered for the capture.
+       tree in both branch channels. The top 12 bits of each coefficient gain
+       registered raw after the bank select. Bin, x, f and both valid bits registered
+       for the capture.
    * - 8
      - Branch
      - Booth selection and three 4:2 levels for the M own-tap products and the cross
@@ -208,12 +209,47 @@ corner with SLVT held to a quarter of the cells (see Timing budget).
 Booth digits are formed a stage ahead of their products and registered, so that
 stages 5 and 8 hold only selection and three 4:2 levels. At stage 4 they come from the
 shaping gains, and at stage 7 from the rounded drives, while the coefficient word stays
-raw. The envelope is a folded squarer without Booth recoding, and its compression may
-be split between stages 1 and 2.
+raw. The bank select is registered once for each branch at stage 6. Register copies
+that feed separate trees (the digits and x at stages 4 and 7, and the operand copies
+of the engine) are kept apart in synthesis, which would otherwise merge them. The
+capture takes x from a separate delay column and not from a tree copy.
 
 The path has no stalls, and gaps in ``tx_valid`` pass through as gaps. ``RUN`` = 0
-clears every valid bit and the branch history in the same cycle, so samples in flight
-are lost, and the forward path then makes no SRAM access.
+clears all transmit valid bits and the branch history in the same cycle, so samples
+in flight are lost. The shaping and coefficient reads are qualified by ``RUN`` itself
+as well, so the forward path makes no SRAM access in any cycle with ``RUN`` = 0,
+including the first one, in which the valid bits have not yet cleared. The feedback
+valid bits are cleared only by the core reset.
+
+Envelope squarer
+----------------
+
+The envelope squares the ones' complement magnitudes m of I and Q, 15 bits each, so that
+a negative component needs no increment ahead of the squarer. The square of a negative
+component is then m² + 2m + 1, and 2m + 1 enters as a correction row. Rows i and i+8 of
+one square do not overlap and share one row, which leaves 16 rows for the two squares.
+Stage 1 holds these rows and three 4:2 levels. Stage 2 adds the two correction rows with
+one more 4:2 level, makes the 32-bit prefix add and clamps the bin to 255.
+
+Multipliers
+-----------
+
+Each radix-4 digit is held as three bits (negative, double, single). A selected row
+leaves with its sign bit inverted, and one constant, folded at design time, corrects
+the signs of all rows. The negation bit of a digit is added in the low bits of the
+next row. Two extra rows carry the last negation bit of each of the two products that
+one tree adds, and the first of them also holds the constant. The tree for the real or
+imaginary part of a complex product therefore has 2 × digits + 2 rows, which is 16 for
+the seven digits of a 14-bit drive and 14 for the six digits of a 12-bit gain. Three
+4:2 levels reduce the rows of any multiplier of up to 14 bits. The subtracted product
+of a real part comes with negated digits, and both trees only add.
+
+Tap sum
+-------
+
+The real or imaginary part of a branch product has 27 bits. The delayed partial sums
+have 27 bits at M = 2 and 28 bits at M = 3, and the tap sum has 29 bits. All these sums
+are exact, and the rounding at stage 11 is the only one.
 
 Memories
 ========
@@ -381,9 +417,10 @@ high, and then writes capture words 0 to 255 in 256 consecutive cycles. Word 0 h
 the first such sample. The engine waits for that sample for as long as ``RUN`` stays 1.
 A cycle with either valid bit low after the capture has begun, or ``RUN`` = 0 at any
 time before word 255 is written, aborts the capture. ``CAPTURE_ERROR`` is then set,
-``BUSY`` falls, no pass runs, and both banks are left untouched. A gap cannot be
-skipped, because input and feedback share one word and the feedback offset is a fixed
-number of cycles.
+``BUSY`` falls, no pass runs, and both banks are left untouched. No capture word is
+written in the cycle that aborts the capture, even when both valid bits are high in a
+cycle with ``RUN`` = 0. A gap cannot be skipped, because input and feedback share one
+word and the feedback offset is a fixed number of cycles.
 
 Pass
 ----
@@ -402,6 +439,8 @@ The error and the delta of a 14-bit complex drive d are::
     pr    = e.re * d.re + e.im * d.im                     e * conj(d), full precision
     pi    = e.im * d.re - e.re * d.im
     delta = rnd(pr, 14 + S) + j rnd(pi, 14 + S)           18 bits per component
+
+The delta always fits 18 bits and is not saturated.
 
 For captured sample n the carrier branch adds, for k = 0 to M-1, the delta of
 d_c(n-k) to field k of carrier word b(n-k), and the delta of d_p(n) to field M of
@@ -425,31 +464,171 @@ b(n-M+1)) and M writes, because tap 0 and the cross gain share word b(n).
 Every read is compared with every write still in flight, and the youngest matching
 write supplies the word in place of the SRAM. This covers b(n) = b(n-1),
 b(n) = b(n-2) at M = 3, three equal bins, and hits across successive samples, so the
-hardware gives exactly the result of the sequential rule above.
+hardware gives exactly the result of the sequential rule above. In the schedule below
+at most one write can be in flight at any read, and a single comparison implements the
+rule.
 
 Engine schedule
 ---------------
 
-In steady state the engine takes exactly 2M+3 core cycles per captured sample. Within
-one sample period each shadow bank makes its M reads and M writes, and the three
-further cycles hold the capture reads and the distance from a read to the write of
-the same word. The capture buffer is read for word n and for word n+A.
+In steady state the engine takes exactly 2M+3 core cycles per captured sample. The
+pass is a sequence of slots, one for each captured word n = 0 to M-2+L, and a new slot
+starts every 2M+3 cycles. The first M-1 slots only load the history. Each later slot
+is a sample, with two capture reads (word n, then word n+A), M+1 deltas for each branch
+and M updates for each branch. Update u_k (k = 0 to M-1) is the read-modify-write of
+word b(n-k). It adds the tap k delta to field k, and u_0 also adds the cross delta to
+field M. Both branches run the same schedule on the same addresses.
 
-The cycle-by-cycle table of one sample period is given by the engine design and will
-be entered here from it.
+Counted from the first capture read of its sample, update u_k reads its word in cycle
+6 + kM. The raw word is registered at the next edge, with nothing between the bank and
+the register. The merge with a forwarded word follows a cycle later, then the add with
+saturation, and the write is made 4 cycles after the read. The delta multiplier has a
+latency of 4 cycles (``ENGINE_DELTA_LATENCY``), and each delta is issued 4 cycles
+ahead of the add that uses it. The cross delta arrives a cycle earlier and is held for
+that cycle. Each drive operand is registered one cycle before its issue, because the
+multiplier forms its Booth digits ahead of its first register. The last write of a
+sample is made in cycle 10 + M(M-1), which is 12 at M = 2 and 16 at M = 3. The work of
+two successive samples therefore overlaps.
+
+The tables give one period in steady state, with the slot of sample n starting at
+phase 0. Each shadow bank makes M reads and M writes in a period and is idle in the
+other three cycles.
 
 .. list-table:: One sample period at M = 2
    :header-rows: 1
-   :widths: 10 30 30 30
+   :widths: 8 17 25 20 30
 
-   * - Cycle
-     - Shadow banks
+   * - Phase
      - Capture buffer
+     - Shadow banks
      - Delta multiplier
-   * - 0 to 6
-     - Given by the engine design
-     - Given by the engine design
-     - Given by the engine design
+     - Update pipeline
+   * - 0
+     - Read word n
+     -
+     - Tap 1 of n-1 issued
+     - u_0 of n-1 word registered
+   * - 1
+     - Read word n+A
+     - Read b(n-2), u_1 of n-1
+     -
+     - u_0 of n-1 merge, cross delta held
+   * - 2
+     -
+     -
+     -
+     - u_0 of n-1 add, u_1 of n-1 word registered
+   * - 3
+     -
+     - Write b(n-1), u_0 of n-1
+     -
+     - u_1 of n-1 merge
+   * - 4
+     -
+     -
+     - Cross of n issued
+     - u_1 of n-1 add
+   * - 5
+     -
+     - Write b(n-2), u_1 of n-1
+     - Tap 0 of n issued
+     -
+   * - 6
+     -
+     - Read b(n), u_0 of n
+     -
+     -
+
+.. list-table:: One sample period at M = 3
+   :header-rows: 1
+   :widths: 8 17 25 20 30
+
+   * - Phase
+     - Capture buffer
+     - Shadow banks
+     - Delta multiplier
+     - Update pipeline
+   * - 0
+     - Read word n
+     - Read b(n-2), u_1 of n-1
+     -
+     - u_0 of n-1 add
+   * - 1
+     - Read word n+A
+     - Write b(n-1), u_0 of n-1
+     -
+     - u_1 of n-1 word registered
+   * - 2
+     -
+     -
+     - Tap 2 of n-1 issued
+     - u_1 of n-1 merge
+   * - 3
+     -
+     - Read b(n-3), u_2 of n-1
+     -
+     - u_1 of n-1 add
+   * - 4
+     -
+     - Write b(n-2), u_1 of n-1
+     - Cross of n issued
+     - u_2 of n-1 word registered
+   * - 5
+     -
+     -
+     - Tap 0 of n issued
+     - u_2 of n-1 merge
+   * - 6
+     -
+     - Read b(n), u_0 of n
+     -
+     - u_2 of n-1 add
+   * - 7
+     -
+     - Write b(n-3), u_2 of n-1
+     -
+     - u_0 of n word registered
+   * - 8
+     -
+     -
+     - Tap 1 of n issued
+     - u_0 of n merge, cross delta held
+
+Forwarding in the schedule
+--------------------------
+
+Two reads of a shadow bank are at least two cycles apart. Within a sample they are M
+cycles apart, and from the last read of one sample to the first read of the next there
+are 5 cycles at M = 2 and 3 cycles at M = 3. Each write is made 4 cycles after its
+read. At any read, therefore, only the previous update can still have its write in
+flight, and by the merge of the current update its result is in the write register,
+which only an add loads. The engine compares the address of each read with the
+address of the previous read, and on a match the merge takes the write register in
+place of the read word. This single comparison implements the rule that every write in
+flight is compared. A match whose write has already landed forwards the same word that
+the bank returns. The comparison is disabled for the first update of a pass and of a
+replay, which keeps a word of the previous pass from being forwarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Equal bins
+     - At M = 2
+     - At M = 3
+   * - b(n) = b(n-1)
+     - u_1 of n takes the result of u_0 of n
+     - u_1 of n takes the result of u_0 of n
+   * - b(n) = b(n-2)
+     - u_0 of n follows u_1 of n-1, whose write has landed
+     - u_2 of n reads after the write of u_0 of n has landed
+   * - b(n) = b(n-3)
+     -
+     - u_0 of n takes the result of u_2 of n-1, whose write lands a cycle after
+       the read
+   * - Three or more equal
+     - Each update takes the result of the one before
+     - Each update takes the result of the one before
 
 Commit and replay
 -----------------
@@ -457,7 +636,8 @@ Commit and replay
 After the last write of the pass has landed, the engine sets ``COMMIT_PENDING`` and
 waits for ``SWAP``. It commits at once instead if ``AUTO_SWAP`` is set, or is set while
 it waits. The commit toggles ``ACTIVE_BANK`` for both branches at a sample boundary, in
-a cycle in which the engine makes no shadow access. The replay then runs the same pass,
+a cycle in which the engine makes no shadow access. ``COMMIT_PENDING`` is already 0 in
+that cycle, and the replay starts in the next one. The replay runs the same pass,
 with the same latched parameters and from the same captured samples, into the new
 shadow bank. The deltas depend only on captured data, so the replay leaves both banks
 equal. ``BUSY`` falls when the last write of the replay has landed.
@@ -473,9 +653,16 @@ Pass cycle count
 ----------------
 
 ``PASS_CYCLES`` holds the core cycles of the last completed pass, counted from the
-first engine access of the pass to the cycle in which its last write lands. Two passes
-of L1 and L2 samples therefore differ by (2M+3)(L2 - L1) cycles, which is how the
-testbench measures the engine's rate.
+first engine access of the pass, which is the capture read of word 0 in the cycle
+after word 255 is written, to the cycle in which its last write lands, both included::
+
+    PASS_CYCLES = 7 L + 13        at M = 2
+    PASS_CYCLES = 9 L + 26        at M = 3
+
+Two passes of L1 and L2 samples therefore differ by (2M+3)(L2 - L1) cycles, which is how
+the testbench measures the engine's rate. The count is loaded when the pass ends and
+not by its replay, and it is 0 after a core reset. It needs 12 bits, since the longest
+pass (M = 3, L = 254) takes 2,312 cycles.
 
 Protocol models
 ===============
@@ -565,21 +752,30 @@ Clock gating
 ============
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``dpd_clock_gate`` wrapper, with
-their test enable on ``scan_en``. Each forward stage is gated by its incoming valid
-bit, and the engine, capture, table staging and AXI registers by their load enables.
+their test enable on ``scan_en``, and the block has 77 of them at M = 2. The stage 0
+data registers and all valid bits are clocked without a gate, so that the pins go
+straight into flops and each valid bit sees its reset. The other forward register
+groups are gated by the valid bit of the sample that they load. The engine, capture,
+table staging and AXI registers are gated by their load enables.
+
 A synchronous reset reaches only a flop that is clocked. A gate whose flops have a
-reset or clear value therefore also opens while its local reset is asserted, and in
-the forward path while ``RUN`` = 0.
+reset or clear value therefore also opens while its local reset is asserted. The gates
+of the branch history and of the output registers also open while ``RUN`` = 0, and the
+output gate opens as well while its output is valid, so that the output registers load
+zero in the cycle after the last sample. The bin registers have no reset, because the
+table reads that they address are off until the first sample arrives.
 
 Test
 ====
 
 The block has full scan with eight chains, stitched by placement. Chain 7 holds the
 AXI domain alone and chains 0 to 6 the core domain, so that no chain crosses between
-clock trees. The RTL does not read ``scan_in`` and ties ``scan_out`` to 0, and the
-chains are inserted in the layout. The ASAP7 scan flop has only an inverted output,
-so a bit reaches ``scan_out`` inverted once for every flop it passes, and the scan
-shift simulation allows for each chain's length.
+clock trees. The RTL does not read ``scan_in`` and ties ``scan_out`` to 0. The flow
+replaces each flop by a scan flop at the floorplan, with the scan input tied to the
+flop's inverted output until the chains are stitched, so that the later stages time
+the netlist that is taped out. The ASAP7 scan flop has only an inverted output, so a bit
+reaches ``scan_out`` inverted once for every flop it passes, and the scan shift
+simulation allows for the length of each chain.
 
 Floorplan
 =========
@@ -587,13 +783,33 @@ Floorplan
 Outline
 -------
 
-The core is a 2:1 rectangle, long west to east, sized for a starting utilization of
-54% counting macros and fixed at RTL freeze. The macros take 7,720 um², five 256x128
-macros of 16.72 by 84 um (1,404.5 um² each) and one 256x64 macro of 16.72 by 42 um
-(702.2 um²). With the planned 4,000 um² of cells the 11,720 um² need a core of
-21,700 um², or 208 by 104 um. The regions below are drawn for a first cut of 210 by
-105 um, which gives 53%. The cell area is the plan's estimate. The first synthesis
-sets the real figure, and this section will be updated with it.
+The core is a 2:1 rectangle, long west to east, sized from the first synthesis for a
+starting utilization of 54% and fixed at RTL freeze. The macros take 7,725 um², five
+256x128 macros of 16.72 by 84 um (1,404.5 um² each) and one 256x64 macro of 16.72 by
+42 um (702.2 um²). At M = 2 the cells take 6,768 um² at the floorplan, where the
+synthesis buffers are removed and each flop becomes a scan flop. The core height is the
+least whole number of rows at which cells and macros fill no more than 54% of a 2:1
+core.
+
+.. list-table:: Outline in the first placement run
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Core
+     - 232.200 by 116.100 um (430 rows)
+   * - Die
+     - 240.840 by 120.420 um
+   * - Margin, west and east
+     - 4.32 um
+   * - Margin, north and south
+     - 2.16 um
+   * - Starting utilization, counting cells, taps and macros
+     - 54.19%
+
+The margins put the core origin on both the row pitch and the M4 track pitch, so that
+the macro pins fall on tracks.
 
 Regions
 -------
@@ -606,40 +822,46 @@ Regions
      - Width (um)
      - Contents
    * - West
-     - 31
-     - Port registers, envelope, input and feedback delay columns, the shaping table
-       (MY, pins east) on the south edge with 14 um of rows west of it
+     - 30.72
+     - Port registers, envelope, input and feedback delay columns up to stage 2, the
+       shaping table (MY, pins east) on the south edge with 14 um of rows west of it
    * - Splitter
-     - 20
-     - Gain registers, splitter multipliers, drive rounding, capture word, the
-       engine's error and delta control
+     - 52.05
+     - Input and feedback delay columns from stage 3, gain registers, splitter
+       multipliers, drive rounding, capture registers, the engine apart from its
+       read-modify-write
    * - Capture buffer (R0, pins west) and carrier bank 0 (MY, pins east)
      - 33.44
      - Back to back, abutted
    * - Carrier channel
-     - 30
+     - 25.90
      - Drive and coefficient registers, carrier multipliers, tap sum, rounding,
        carrier read-modify-write
    * - Carrier bank 1 (R0) and peaking bank 0 (MY)
      - 33.44
      - Back to back, abutted
    * - Peaking channel
-     - 30
+     - 25.93
      - As the carrier channel
    * - Peaking bank 1 (R0)
      - 16.72
      -
    * - East
-     - 15.4
-     - Output transport and port registers
+     - 14.00
+     - Output port registers
 
-The widths add up to 210 um. After the first synthesis each region's width is set
-from the cell area of its units, so that no region's local density at placement
-exceeds about 55%. The channels and the splitter are the densest regions, and their
-logic may extend into the north strip above them. The East region needs only its
-14 um minimum.
+The widths add up to the core width of 232.20 um. Cells are assigned to a region by
+the unit that contains them, and the widths are set so that all regions have the same
+logic density. The exceptions are the West region, which keeps its minimum of 14 um of
+rows beside the shaping table, and the East region, which keeps its minimum of 14 um.
+In the first placement run the common density is 49.8% in the splitter and both
+channels. The floorplan stops with an error if it would exceed 55%, and the placement
+check fails a region above 60%. After global placement the splitter was at 40.7%, the
+carrier channel at 55.0% and the peaking channel at 54.8%. Cells of no region, which
+are the AXI slave, the registers and the memory port logic, are placed in the north
+strip above the macros.
 
-All six macros stand on the south core edge, so the 21 um north strip above the 84 um
+All six macros stand on the south core edge, so the 32 um north strip above the 84 um
 macros runs unbroken for the clock spine, the AXI logic and the west-to-east
 transport. A macro has its pins on one vertical edge, the west edge in R0 and the east
 edge in MY, facing the logic that uses it, and a pair of banks faces across the channel
@@ -669,25 +891,32 @@ Pins
      - 66
      - M4
    * - North
-     - ``s_axi_*`` on both sides of the middle, ``core_clk``, ``axi_clk``,
-       ``core_rst_n`` and ``axi_rst_n`` at the middle
+     - ``core_rst_n``, ``core_clk``, ``axi_clk`` and ``axi_rst_n`` at the middle, the
+       AXI write address, write data and write response channels west of them, the
+       read address and read data channels east of them
      - 110
      - M5
    * - South
-     - ``scan_en``, ``scan_in``, ``scan_out`` in the spans between macros
+     - ``scan_en``, ``scan_in`` and ``scan_out`` in the spans between macros
      - 17
      - M5
 
-The pins of a bus are placed in bit order. The macros cover most of the south edge,
-which leaves the splitter region and the two channels for the scan pins.
+The pins of a bus are placed in bit order, and on the west and east edges each stream
+runs north to south as its valid bit, I from bit 15 down, then Q from bit 15 down. The
+macros cover most of the south edge. ``scan_en`` and chains 0 and 1 stand west of the
+shaping table, chains 2 and 3 in the splitter span, chains 4 and 5 below the carrier
+channel and chains 6 and 7 below the peaking channel.
 
 Routing and power
 -----------------
 
 Signal routing uses M1 to M7. The power grid has M1 and M2 followpin rails and M8
-and M9 straps, with stacked vias down to the rails and to the macros' M4 supply pins,
-and its block pins on M9. The static drop must stay under 3% of the supply on each
-rail, taking 3 mW for each 256x128 macro and 2 mW for the 256x64 macro, 17 mW in all.
+and M9 straps, with stacked vias down to the rails and to the macros' M4 supply pins.
+The M9 straps are 0.8 um wide at a pitch of 10.8 um for each net and are the block's
+supply pins. Each M8 strap is narrow and runs midway between two rails, because the
+grid generator finds no room for the stacked vias of a rail that an M8 strap covers or
+comes near. The static drop must stay under 3% of the supply on each rail, taking 3 mW
+for each 256x128 macro and 2 mW for the 256x64 macro, 17 mW in all.
 
 Slice placement
 ---------------
@@ -703,17 +932,20 @@ pins they come from, and the placer fills the logic in around the columns.
    * - Stages
      - Region
    * - 0 to 2
-     - West, with the delay columns of x and f (stage 3 is the shaping table's own
-       access)
-   * - 4 to 6, capture word
+     - West, with the delay columns of x and f
+   * - 3 to 6, and the capture registers of stage 7
      - Splitter
    * - 7 to 11
      - Carrier and peaking channels, one set each
    * - 12
      - East
 
-After routing and repair no scripted register may lie more than 2 um from its site,
-and the slice report gives the largest displacement.
+The script finds the stage of a register from the netlist, by counting the registers
+and SRAM reads between it and the input pins, and orders the bits of a column by the y
+of the pin that each comes from or drives. After routing and repair no scripted
+register may lie more than 2 um from its site, and the slice report gives the largest
+displacement. In the first placement run the script placed 3,274 registers, and the
+largest displacement after repair was 1.35 um.
 
 Clock structure
 ===============
@@ -886,7 +1118,65 @@ Size and memory depth
 =====================
 
 The cell count is set by the multipliers. At M = 2 the block has 2 splitter, 6 branch
-and 2 engine complex multipliers, and M = 3 adds two branch multipliers, beside about
-5,000 flops before scan. ``MEMORY_DEPTH`` is set to 2 for now. The first synthesis
-counts the cells, and M is then set to 2 or 3, whichever brings the placed count
-nearest 50,000, after which the floorplan is resized from that count.
+and 2 engine complex multipliers, and M = 3 adds two branch multipliers. The first
+synthesis of each depth (``make cells``) gave these figures, before scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At synthesis
+     - M = 2
+     - M = 3
+   * - Cells
+     - 47,388
+     - 55,778
+   * - Cells without buffers
+     - 45,075
+     - 53,128
+   * - Flops
+     - 5,655
+     - 6,561
+   * - Cell area
+     - 6,525 um²
+     - 7,674 um²
+
+M is set to the depth whose placed count is nearest 50,000. At M = 2 the first
+placement run placed 48,489 cells after global placement and 48,675 after repair, about
+48,700, while at M = 3 the synthesized count alone is further from 50,000.
+``MEMORY_DEPTH`` is therefore 2, and the floorplan is sized from that count.
+
+The first placement run was timed at the slow corner with placement parasitics and
+ideal clocks.
+
+.. list-table:: First placement run at M = 2
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Global placement
+     - After repair
+   * - Cells
+     - 48,489
+     - 48,675
+   * - Utilization
+     - 55.3%
+     - 55.6%
+   * - ``core_clk`` setup WNS
+     - -18.5 ps
+     - +0.3 ps
+   * - Setup TNS
+     - -456 ps
+     - 0
+   * - ``axi_clk`` setup WNS
+     -
+     - +387.7 ps
+   * - Hold WNS, before the clock tree
+     -
+     - -7.7 ps
+   * - SLVT share of the cells
+     -
+     - 0%
+
+The hold figure is on the AXI input pins, which are not repaired before the clock tree
+is built.

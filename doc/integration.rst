@@ -1,0 +1,171 @@
+============================
+Ludlow-DPD integration notes
+============================
+
+``ludlow_dpd`` is a flat ASAP7 block that predistorts one Doherty transmit path, and the
+transmitter chip places eight copies of it, one for each antenna path. The copies share
+nothing. Each has separate clocks, resets, sample streams, AXI4-Lite slave and scan
+chains. The slave decodes 12 address bits, and each copy takes a 4 KB window of the
+chip's address map. The design is given in *Ludlow-DPD specification* and the behaviour
+at the ports in *Ludlow-DPD interface*.
+
+Outline and pins
+================
+
+The block is a rectangle of 240.840 by 120.420 um, long west to east, and its six SRAM
+macros stand inside on the south core edge. Samples enter on the west edge and the
+drives leave on the east edge, so a copy is placed with its west edge towards the
+crest-factor reduction block that feeds it and its east edge towards the interpolators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 62 10 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``tx_*`` on the north half, ``fb_*`` on the south half
+     - 66
+     - M4
+   * - East
+     - ``carrier_*`` on the north half, ``peaking_*`` on the south half
+     - 66
+     - M4
+   * - North
+     - Clocks and resets at the middle, the AXI write channels west of them and the
+       read channels east of them
+     - 110
+     - M5
+   * - South
+     - ``scan_en``, ``scan_in`` and ``scan_out``, in the spans between the macros
+     - 17
+     - M5
+
+The exact pin positions will be given by the LEF abstract. Inside the block M1 to M7
+carry signals and M8 and M9 the power grid. Each data port is registered at its pin, and
+the port budgets, which assume a ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on
+each output, are given in *Ludlow-DPD interface*, section Ports.
+
+Clocks
+======
+
+``core_clk`` (1228.8 MHz) and ``axi_clk`` (614.4 MHz) must come from the same source,
+with the rising edges of ``axi_clk`` aligned at the pins with every second rising edge
+of ``core_clk``. The block times all paths between the two clocks as single-cycle
+synchronous paths and contains no synchronizer. Its constraints define both clocks at
+their pins with aligned edges, so the chip must deliver them aligned at the pins. Inside
+the block the ``axi_clk`` leaves hang on the ``core_clk`` spine.
+
+The port budgets are measured from the mean clock arrival at the block's registers. The
+chip must therefore balance the clocks of the neighbouring blocks against the block's
+insertion delay of each clock, which the Liberty view will give once the clock tree is
+built. The sample latency is 12 ``core_clk`` cycles from ``tx_*`` to both ``carrier_*``
+and ``peaking_*``, equal on both outputs, so any difference between the two drives at
+the combiner comes from the paths outside the block.
+
+In scan shift both clock pins carry the same 10 ns test clock.
+
+Resets
+======
+
+Both resets are active low and synchronous, each to its clock, and both clocks must run
+while a reset is asserted. ``core_rst_n`` must be held low for at least 4 ``core_clk``
+cycles and ``axi_rst_n`` for at least 2 ``axi_clk`` cycles. Each reset is registered
+twice inside the block and has half a period outside, so each must be driven from a flop
+on the same clock.
+
+At power-up both resets are asserted together, and they may be released in either order.
+The slave raises no READY until both have ended, so an access may be offered in the
+first cycle after the later one. A core reset alone sets ``SYNC_REQUIRED`` and clears
+``RUN`` but keeps the tables, so software must issue ``SYNC`` and set ``RUN`` again
+after it, and reload the coefficient words if it needs them as they were. An AXI reset
+alone changes no register.
+
+The AXI master must drop every VALID while ``axi_rst_n`` is low, as AXI requires. A
+master that still holds AWVALID and WVALID, or ARVALID, in the first cycle of an AXI
+reset of two cycles can see READY in the first cycle after the reset ends, and the
+access that it starts in that cycle is lost with no response. The reset rules are given
+in *Ludlow-DPD interface*, section Resets.
+
+Start-up
+========
+
+After both resets software loads the tables with ``RUN`` = 0 and then starts the forward
+path:
+
+#. Write all shaping words with ``TABLE_SEL`` = 0.
+#. Write all carrier and peaking words with ``TABLE_SEL`` = 1 and 2, which writes
+   both banks of the branch. At M = 2 field 3 of each word must be written as zero.
+#. Issue ``SYNC``, which clears ``SYNC_REQUIRED``.
+#. Write ``CTRL`` with ``RUN`` = 1, and start the transmit stream after the response
+   of that write.
+
+The table commands are specified in *Ludlow-DPD interface*, section Table access.
+
+Scan
+====
+
+The block has eight scan chains, each with a ``scan_in`` and a ``scan_out`` pin. Chains
+0 to 6 are clocked by ``core_clk`` and chain 7, which holds the AXI domain alone, by
+``axi_clk``. ``scan_en`` = 1 selects scan shift and enables all clock gates, and it must
+be held at 0 in functional mode. The ASAP7 scan flop has only an inverted output, so a
+bit is inverted once for each flop it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock pin
+     - Flops per chain at M = 2
+     - Bit at ``scan_out``
+   * - 0 to 6
+     - ``core_clk``
+     - 793
+     - Inverted
+   * - 7
+     - ``axi_clk``
+     - 104
+     - As shifted in
+
+In scan shift each port has 20% of the test clock period outside the block.
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. Its supply
+pins are the vertical M9 straps, 0.8 um wide at a pitch of 10.8 um for each net, with
+``VDD`` and ``VSS`` alternating across the whole block, and the chip grid connects to
+them. The block's static drop limit is 3% of the supply on each rail. The drop in the
+chip grid up to the M9 pins adds to that of the block, so the two shares must be
+budgeted together. The drop analysis of the block takes 3 mW for each of the five
+256x128 macros and 2 mW for the 256x64 macro, 17 mW in all.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Built by
+   * - GDS
+     - ``make gds``, from the routed design
+   * - LEF abstract
+     - Not built yet
+   * - Liberty timing model
+     - Not built yet
+   * - Netlist
+     - ``make synth`` for the synthesized netlist, ``make final`` for the netlist
+       after routing
+   * - SPEF
+     - ``make final``, extracted from the routed design
+   * - SDC
+     - Not written yet as a hand-off view. The constraints of the functional and scan
+       shift modes are kept with the design and read by the flow.
+
+``make signoff`` rebuilds the layout and runs the sign-off. The block is not signed off
+yet, and the README lists what is open.
