@@ -870,6 +870,58 @@ package ludlow_dpd_bench;
         transfer_lost = 1;
     endtask
 
+    // a master reset of the master alone lowers its valids in the cycle in which the slave's ready is high
+    task withdraw_write(logic [11:0] address, logic [31:0] data, bit address_held, bit data_held);
+      int waited;
+      while (ports.axi_clk)
+        tick();
+      ports.s_axi_awaddr = address;
+      ports.s_axi_wdata = data;
+      ports.s_axi_wstrb = 4'hf;
+      ports.s_axi_awvalid = 1;
+      ports.s_axi_wvalid = 1;
+      waited = 0;
+      while (!ports.s_axi_awready && waited <= AXI_TIMEOUT) begin
+        axi_tick();
+        waited++;
+      end
+      require(ports.s_axi_awready, $sformatf("write of %h to %h not accepted", data, address));
+      ports.s_axi_awvalid = address_held;
+      ports.s_axi_wvalid = data_held;
+      axi_tick();
+      ports.s_axi_awvalid = 0;
+      ports.s_axi_wvalid = 0;
+      expect_no_response($sformatf("write of %h to %h", data, address));
+    endtask
+
+    task withdraw_read(logic [11:0] address);
+      int waited;
+      while (ports.axi_clk)
+        tick();
+      ports.s_axi_araddr = address;
+      ports.s_axi_arvalid = 1;
+      waited = 0;
+      while (!ports.s_axi_arready && waited <= AXI_TIMEOUT) begin
+        axi_tick();
+        waited++;
+      end
+      require(ports.s_axi_arready, $sformatf("read of %h not accepted", address));
+      ports.s_axi_arvalid = 0;
+      axi_tick();
+      expect_no_response($sformatf("read of %h", address));
+    endtask
+
+    // 64 axi cycles outlast the answer to every command but SYNC
+    task expect_no_response(string transfer);
+      for (int count = 0; count < 64; count++) begin
+        if (ports.s_axi_bvalid || ports.s_axi_rvalid) begin
+          fail($sformatf("the %s was withdrawn while ready was high, but a response came", transfer));
+          return;
+        end
+        axi_tick();
+      end
+    endtask
+
     // a transfer that the slave took before the core could see a reset may end either way
     function bit hit_by_core_reset(int handshake_tick, int resets_before);
       return core_reset_count != resets_before && handshake_tick <= last_core_reset_tick + 5;
@@ -1389,6 +1441,7 @@ package ludlow_dpd_bench;
         update_unresolved = 0;
         resolve_capture(complete);
         if (complete) begin
+          check_pass_cut();
           if (!model.apply_pass())
             fail("bench: the interrupted pass uses unknown coefficient words");
           content_ready();
@@ -1411,6 +1464,38 @@ package ludlow_dpd_bench;
       end
       learn_unknown_words();
       sync_banks();
+    endtask
+
+    // each bank that a core reset left mid-pass or mid-replay holds what had been written by then
+    task check_pass_cut();
+      bit touched [256];
+      logic [127:0] start [2][256];
+      logic [127:0] observed [2][256];
+      bit known;
+      model.pass_words(touched);
+      for (int bank = 0; bank < 2; bank++) begin
+        known = 1;
+        for (int index = 0; index < 256; index++)
+          for (int branch = 0; branch < 2; branch++)
+            if (touched[index]) begin
+              known &= model.coefficient_known[branch][bank][index];
+              start[branch][index] = model.coefficient[branch][bank][index];
+            end
+        if (!known)
+          continue;
+        model.forget_bank(bank, touched);
+        for (int index = 0; index < 256; index++)
+          if (touched[index]) begin
+            read_table(bank ? TABLE_CARRIER_BANK1 : TABLE_CARRIER_BANK0, 8'(index), observed[0][index]);
+            read_table(bank ? TABLE_PEAKING_BANK1 : TABLE_PEAKING_BANK0, 8'(index), observed[1][index]);
+            for (int branch = 0; branch < 2; branch++) begin
+              model.coefficient[branch][bank][index] = start[branch][index];
+              model.coefficient_known[branch][bank][index] = 1;
+            end
+          end
+        if (!model.explains_cut(bank, observed, touched))
+          fail($sformatf("after the core reset bank %0d holds words that the interrupted update never wrote", bank));
+      end
     endtask
 
     // old or new value after an interrupted write
@@ -2125,6 +2210,7 @@ package ludlow_dpd_bench;
       logic [31:0] old_value;
       logic [31:0] new_value;
       logic [127:0] word;
+      logic [127:0] old_word;
       logic [1:0] response;
       bit all_words [256];
       int bin;
@@ -2193,6 +2279,26 @@ package ludlow_dpd_bench;
         read_register(ADDR_STATUS, data);
         read_register(ADDR_CTRL, data);
       end
+
+      // valids withdrawn while ready is high: nothing is executed or answered, and the next transfer goes as usual
+      bin = random_range(0, 23);
+      read_table(TABLE_CARRIER, 8'(bin), old_word);
+      stage_word(coefficient_word(bin, 0, TABLE_NOMINAL, 0), 4);
+
+      // both valids, then WVALID alone, then AWVALID alone
+      for (int kind = 0; kind < 3; kind++) begin
+        withdraw_write(ADDR_TABLE_CMD, {30'd0, COMMAND_WRITE}, kind == 1, kind == 2);
+        read_register(ADDR_STATUS, data);
+        withdraw_write(ADDR_TABLE_DATA0, ~model.table_data[0], kind == 1, kind == 2);
+        read_register(ADDR_TABLE_DATA0, data);
+        withdraw_read(ADDR_TABLE_DATA1);
+        read_register(ADDR_TABLE_DATA2, data);
+      end
+      read_table(TABLE_CARRIER, 8'(bin), word);
+      require(word == old_word, $sformatf("carrier word %0d changed from %h to %h with no command taken", bin, old_word, word));
+      write_table(TABLE_CARRIER, 8'(bin), coefficient_word(bin, 0, TABLE_NOMINAL, 0), response);
+      require(response == RESP_OKAY, "coefficient write with RUN = 1 refused");
+      read_register(ADDR_STATUS, data);
 
       // a SYNC that the core took completes although its answer is lost
       set_run(0);

@@ -630,32 +630,75 @@ package ludlow_dpd_model;
     endfunction
 
     function bit update_bank(int bank);
-      for (int sample = TAPS - 1; sample <= TAPS - 2 + int'(pass_length); sample++) begin
-        logic [31:0] input_sample;
-        logic [31:0] feedback;
-        logic [7:0] bin;
-        input_sample = capture[sample][CAPTURE_INPUT_LSB +: 32];
-        feedback = capture[sample + int'(pass_align)][CAPTURE_FEEDBACK_LSB +: 32];
+      for (int sample = TAPS - 1; sample <= TAPS - 2 + int'(pass_length); sample++)
         for (int tap = 0; tap < TAPS; tap++) begin
+          logic [7:0] bin;
           bin = capture[sample - tap][CAPTURE_BIN_LSB +: 8];
           for (int branch = 0; branch < 2; branch++) begin
-            int lsb;
-            lsb = branch == 0 ? CAPTURE_CARRIER_LSB : CAPTURE_PEAKING_LSB;
             if (!coefficient_known[branch][bank][bin])
               return 0;
-            coefficient[branch][bank][bin][32 * tap +: 32] = updated_gain(coefficient[branch][bank][bin][32 * tap +: 32],
-              input_sample, feedback, capture[sample - tap][lsb +: 28], pass_step);
-            if (TAPS == 2)
-              coefficient[branch][bank][bin][127:96] = 0;
+            coefficient[branch][bank][bin] = written_word(coefficient[branch][bank][bin], branch, sample, tap);
           end
         end
-        bin = capture[sample][CAPTURE_BIN_LSB +: 8];
-        coefficient[0][bank][bin][32 * TAPS +: 32] = updated_gain(coefficient[0][bank][bin][32 * TAPS +: 32],
-          input_sample, feedback, capture[sample][CAPTURE_PEAKING_LSB +: 28], pass_step);
-        coefficient[1][bank][bin][32 * TAPS +: 32] = updated_gain(coefficient[1][bank][bin][32 * TAPS +: 32],
-          input_sample, feedback, capture[sample][CAPTURE_CARRIER_LSB +: 28], pass_step);
-      end
       return 1;
+    endfunction
+
+    // one engine write: tap k of word b(n-k), with the cross gain in the tap 0 word
+    function logic [127:0] written_word(logic [127:0] word, int branch, int sample, int tap);
+      logic [31:0] input_sample;
+      logic [31:0] feedback;
+      int own;
+      int other;
+      input_sample = capture[sample][CAPTURE_INPUT_LSB +: 32];
+      feedback = capture[sample + int'(pass_align)][CAPTURE_FEEDBACK_LSB +: 32];
+      own = branch == 0 ? CAPTURE_CARRIER_LSB : CAPTURE_PEAKING_LSB;
+      other = branch == 0 ? CAPTURE_PEAKING_LSB : CAPTURE_CARRIER_LSB;
+      word[32 * tap +: 32] = updated_gain(word[32 * tap +: 32], input_sample, feedback, capture[sample - tap][own +: 28],
+                                          pass_step);
+      if (tap == 0)
+        word[32 * TAPS +: 32] = updated_gain(word[32 * TAPS +: 32], input_sample, feedback, capture[sample][other +: 28],
+                                             pass_step);
+      if (TAPS == 2)
+        word[127:96] = 0;
+      return word;
+    endfunction
+
+    // a pass cut by a core reset: every sample before the cut written in full, and any of the writes of the cut sample
+    function bit explains_cut(int bank, logic [127:0] observed [2][256], bit touched [256]);
+      logic [127:0] done [2][256];
+      logic [127:0] trial [2][256];
+      logic [7:0] bin;
+      bit counted;
+      bit found;
+      counted = counting;
+      counting = 0;
+      found = 0;
+      for (int branch = 0; branch < 2; branch++)
+        for (int index = 0; index < 256; index++)
+          done[branch][index] = coefficient[branch][bank][index];
+      for (int sample = TAPS - 1; sample <= TAPS - 2 + int'(pass_length) && !found; sample++) begin
+        for (int writes = 0; writes < (1 << TAPS) && !found; writes++) begin
+          trial = done;
+          for (int tap = 0; tap < TAPS; tap++) begin
+            bin = capture[sample - tap][CAPTURE_BIN_LSB +: 8];
+            for (int branch = 0; branch < 2; branch++)
+              if (writes[tap])
+                trial[branch][bin] = written_word(trial[branch][bin], branch, sample, tap);
+          end
+          found = 1;
+          for (int index = 0; index < 256; index++)
+            for (int branch = 0; branch < 2; branch++)
+              if (touched[index] && trial[branch][index] !== observed[branch][index])
+                found = 0;
+        end
+        for (int tap = 0; tap < TAPS; tap++) begin
+          bin = capture[sample - tap][CAPTURE_BIN_LSB +: 8];
+          for (int branch = 0; branch < 2; branch++)
+            done[branch][bin] = written_word(done[branch][bin], branch, sample, tap);
+        end
+      end
+      counting = counted;
+      return found;
     endfunction
 
   endclass
