@@ -147,9 +147,11 @@ ARREADY is high in the same way when ARVALID is high and AWVALID and WVALID are 
 both high, so a write that is valid in the same cycle as a read goes first. A write
 holds back a read only when both its VALIDs are high, and AWVALID alone does not.
 
-In cycle 3 the slave checks that the VALIDs were still high at the handshake. An
-attempt in which VALID fell while READY was high, as it may in a master that is being
-reset, is dropped. It has no effect and gets no response.
+A master that lowers AWVALID, WVALID or ARVALID in a cycle in which the slave's READY
+is high, as a master that is reset alone may do, has its attempt dropped. The slave
+checks in cycle 3 that the VALIDs were still high in the handshake cycle, and a write
+is dropped whole when only one of AWVALID and WVALID was still high. A dropped attempt
+has no effect and gets no response, and the next transfer is served normally.
 
 BVALID and RVALID are held until BREADY and RREADY. RDATA is not defined while RVALID
 is low. The slave is idle from the cycle after the response handshake, and if the next
@@ -316,8 +318,11 @@ of these cases:
 - ``SWAP`` is 1 while ``COMMIT_PENDING`` = 0.
 
 An accepted ``CTRL`` write also writes ``RUN`` and ``AUTO_SWAP``. Writing ``AUTO_SWAP``
-= 1 while ``COMMIT_PENDING`` = 1 commits at once. An accepted ``UPDATE`` latches
-``STEP``, ``ALIGN`` and ``PASS_LEN`` for its pass and replay.
+= 1 while ``COMMIT_PENDING`` = 1 commits at once, and a write with both ``SWAP`` and
+``AUTO_SWAP`` set commits once. With ``AUTO_SWAP`` = 1 at the end of a pass the commit
+follows without ``COMMIT_PENDING`` being seen. An accepted ``UPDATE`` latches ``STEP``,
+``ALIGN`` and ``PASS_LEN`` for its pass and replay, and ``BUSY`` reads 1 from the
+response of that write on.
 
 Table access
 ============
@@ -559,6 +564,13 @@ Requests that meet
    * - AXI reset during a capture, a pass or a replay
      - The engine carries on. A waiting pass is committed by ``SWAP`` or
        ``AUTO_SWAP`` after the reset.
+
+A core reset that cuts a pass or its replay leaves each bank as if every update of the
+samples before some sample n had been made, together with any subset of the M updates
+of sample n. The carrier and peaking banks of one number stop at the same sample with
+the same updates, because both branches run one schedule on the same addresses. Sample
+n can differ between bank 0 and bank 1, so the two banks of a branch may hold different
+words, which is why the reset sets ``SYNC_REQUIRED``.
 
 Resets during a transfer
 ------------------------

@@ -390,8 +390,10 @@ The forward path makes one read of each memory it owns in every cycle that carri
 sample. Table commands are executed one at a time, and those that a mode does not
 allow are refused, as given in *Ludlow-DPD interface*, section Table access.
 
-The two banks of a branch hold equal words whenever the engine is idle and
-``SYNC_REQUIRED`` is 0, because every change reaches both. With ``RUN`` = 0 an AXI
+The two banks of a branch hold equal words whenever the engine is idle,
+``SYNC_REQUIRED`` is 0 and no coefficient write is being executed, because every
+change reaches both. A coefficient write with ``RUN`` = 1 leaves the banks unequal
+for the one cycle between its two writes. With ``RUN`` = 0 an AXI
 coefficient write goes to both banks of its branch in the same cycle. With ``RUN`` = 1
 every change is made to the shadow bank, made active by a swap at a sample boundary,
 and then repeated on the new shadow bank. For a pass the repeat is the replay, and for
@@ -717,8 +719,9 @@ it lasts as long as the port is held.
      - SRAM contents, the slave's other state
    * - ``axi_rst_n``
      - Slave state with any response not yet given, the request flag. The core
-       completes a command it has already taken, drops its answer and then clears the
-       acknowledge flag.
+       holds the acknowledge flag at 0 in every cycle in which it sees the AXI reset,
+       also while a command runs. It completes a command it has already taken, and
+       the completion then leaves the flag alone, so that its answer is dropped.
      - All core state, the forward path keeps running
 
 Without these rules an AXI reset would clear the two flags one core cycle apart, and

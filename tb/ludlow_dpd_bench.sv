@@ -1789,6 +1789,8 @@ package ludlow_dpd_bench;
 
     task test_gaps();
       bit touched [256];
+      logic [31:0] data;
+      logic [127:0] word;
       feedback_delay = 9;
       bring_up(0, 47, TABLE_RANDOM);
 
@@ -1859,6 +1861,25 @@ package ludlow_dpd_bench;
       require(!model.capture_error, "CAPTURE_ERROR stayed after an accepted UPDATE");
       model.pass_words(touched);
       check_banks(touched);
+
+      // UPDATE refused with RUN = 0
+      expect_write(ADDR_CTRL, 32'h2, RESP_SLVERR);
+      expect_write(ADDR_CTRL, 32'ha, RESP_SLVERR);
+      read_register(ADDR_CTRL, data);
+      read_register(ADDR_STATUS, data);
+      set_run(0);
+      expect_write(ADDR_CTRL, 32'h2, RESP_SLVERR);
+      expect_write(ADDR_CTRL, 32'ha, RESP_SLVERR);
+      read_register(ADDR_CTRL, data);
+      read_register(ADDR_STATUS, data);
+
+      // no capture started
+      set_run(1);
+      wait_ticks(300);
+      read_register(ADDR_STATUS, data);
+      read_register(ADDR_PASS_CYCLES, data);
+      for (int index = 0; index < 256; index++)
+        read_table(TABLE_CAPTURE, 8'(index), word);
 
       // RUN dropped and raised under traffic clears the history
       repeat (4) begin
