@@ -14,7 +14,7 @@ foreach lib [concat $std_libs $macro_libs] {
 }
 
 # elaboration
-read_slang -j $threads --keep-hierarchy --top $design {*}$::env(RTL_FILES)
+read_slang -j $threads --ignore-assertions --keep-hierarchy --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Registers that the RTL copies on purpose (one per tree) would be merged by opt_merge, so they are kept until mapping.

@@ -344,4 +344,9 @@ module dpd_engine
   assign peaking_we = shadow_write;
   assign peaking_addr = shadow_address;
 
+  // forwarding check
+  // the next read replaces the last read address before the add, so a copy made there would write the wrong word
+  write_address_of_read: assert property (@(posedge clk) disable iff (!rst_n)
+    !shadow_write || ($past(shadow_read, 4) && shadow_address == $past(shadow_address, 4)));
+
 endmodule
