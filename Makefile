@@ -74,7 +74,7 @@ early: place
 ci-flow: checks early
 
 ci: ci-flow
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/$(DESIGN).ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 
 # cell counts of the first synthesis at both memory depths
 cells:
