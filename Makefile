@@ -23,7 +23,9 @@ COMMON = flow/settings.tcl flow/load.tcl
 SDC = constraints/func.sdc constraints/scan_shift.sdc constraints/environment.sdc
 SIGNOFF = signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan slices place repair report image checks ci-flow ci early cells clean
+.PHONY: all synth floorplan slices place repair report image checks ci-flow ci early cells clean \
+  scan cts global_route route eco final gds clocks slices-final image-final layout signoff \
+  scan-shift reset-x slvt-final scan-shift-cut reset-x-lost-reset
 
 all: report image
 
@@ -57,6 +59,86 @@ report: repair
 
 image: repair
 	@$(RUN) image "$(BUILD)/repair.odb flow/image.tcl" "$(BUILD)/repair.png" env DATABASE=$(BUILD)/repair.odb $(OPENROAD) flow/image.tcl
+
+# back end: every stage starts from the database of the one before
+BACKEND = $(COMMON) flow/backend.tcl
+
+scan: repair
+	@$(RUN) scan "$(BUILD)/repair.odb flow/scan.tcl flow/settings.tcl" "$(BUILD)/scan.odb $(BUILD)/scan_chains.txt" \
+	  env DATABASE=$(BUILD)/repair.odb $(OPENROAD) flow/scan.tcl
+
+cts: scan
+	@$(RUN) cts "$(BUILD)/scan.odb $(BUILD)/slices.txt flow/cts.tcl $(SDC) $(BACKEND)" "$(BUILD)/cts.odb" \
+	  $(OPENROAD) flow/cts.tcl
+
+global_route: cts
+	@$(RUN) global_route "$(BUILD)/cts.odb $(BUILD)/slices.txt flow/global_route.tcl $(SDC) $(BACKEND)" \
+	  "$(BUILD)/global_route.odb" $(OPENROAD) flow/global_route.tcl
+
+route: global_route
+	@$(RUN) route "$(BUILD)/global_route.odb flow/route.tcl $(BACKEND)" "$(BUILD)/route.odb" $(OPENROAD) flow/route.tcl
+
+eco: route
+	@$(RUN) eco "$(BUILD)/route.odb $(BUILD)/slices.txt flow/eco.tcl $(SDC) $(BACKEND)" "$(BUILD)/eco.odb" \
+	  $(OPENROAD) flow/eco.tcl
+
+# The final views come from the routed database. The ECO stage's detailed route breaks on regenerated guides, so it
+# is left out until that is mended; FINAL_FROM=eco takes its database instead.
+FINAL_FROM ?= route
+
+final: $(FINAL_FROM)
+	@$(RUN) final "$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(SDC) $(BACKEND)" \
+	  "$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_summary.txt" \
+	  env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl
+	@cat $(BUILD)/final_summary.txt
+
+gds: final
+	@$(RUN) gds "$(BUILD)/final.def flow/gds.py" "$(BUILD)/final.gds" $(PYTHON_EXE) flow/gds.py $(BUILD)
+
+clocks: final
+	@for corner in WC TC BC; do \
+	  CORNER=$$corner DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) flow/checks/clocks.tcl \
+	    > $(BUILD)/final_clocks_$$corner.log 2>&1 || exit 1; \
+	done
+	@cat $(BUILD)/final_clocks_WC.txt $(BUILD)/final_clocks_TC.txt $(BUILD)/final_clocks_BC.txt
+
+# fails when a scripted register lies farther from its site than the bound
+slices-final: final
+	@$(RUN) displacement-final "$(BUILD)/final.odb $(BUILD)/slices.txt flow/displacement.tcl" "$(BUILD)/final_displacement.txt" \
+	  env DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/displacement.tcl
+	@cat $(BUILD)/final_displacement.txt
+	@head -1 $(BUILD)/final_displacement.txt | grep -q ', 0 over ' || { echo "slices-final: registers over the bound"; exit 1; }
+
+image-final: final
+	@$(RUN) image-final "$(BUILD)/final.odb flow/image.tcl flow/image_route.tcl" "$(BUILD)/final.png $(BUILD)/final_clock.png" \
+	  env DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/image_route.tcl
+
+layout: gds clocks slices-final image-final
+
+# own gate-level checks on the final netlist
+scan-shift: final
+	scripts/scan_shift.sh $(BUILD)/final.odb $(BUILD)/scan_chains.txt
+
+reset-x: synth final
+	scripts/reset_x.sh $(BUILD)/synth.v
+	scripts/reset_x.sh $(BUILD)/final.odb
+
+slvt-final: final
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/checks/slvt.tcl
+
+# both simulations must fail on these broken inputs
+scan-shift-cut: scan
+	@mkdir -p build/dft
+	env DATABASE=$(BUILD)/scan.odb OUTPUT=build/dft/scan_cut.odb $(OPENROAD) tests/cases/scan_cut.tcl
+	! scripts/scan_shift.sh build/dft/scan_cut.odb $(BUILD)/scan_chains.txt
+
+reset-x-lost-reset: synth
+	@mkdir -p build/dft
+	tclsh tests/cases/lost_reset.tcl $(BUILD)/synth.v build/dft/lost_reset.v
+	! scripts/reset_x.sh build/dft/lost_reset.v
+
+signoff: layout scan-shift reset-x slvt-final
+	$(SIGNOFF) --out build/signoff/$(DESIGN)
 
 # own checks of the placed design against the targets
 checks: place

@@ -1,0 +1,95 @@
+# corners after placement
+set corners {WC SS BC FF}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# clock tree
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_spine_cell BUFx16f_ASAP7_75t_L
+set clock_tap_cell BUFx16f_ASAP7_75t_L
+set clock_tree_cells {BUFx12f_ASAP7_75t_L}
+set clock_delay_cell BUFx4f_ASAP7_75t_L
+set clock_delay_step_ps 16.0
+set clock_delay_step_fast_ps 10.0
+set clock_wire_layer M5
+set clock_cluster_size 30
+set clock_cluster_diameter 30
+set clock_match_ps 30.0
+set sram_lead_ps 40.0
+set port_register_window_ps 40.7
+set clock_pin_slew_ps 55.0
+set hold_margin_ps 5.0
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+
+# routing
+set route_adjustment 0.25
+set route_iterations 64
+set detail_route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# After the tree, repair may use SLVT where a path needs it, within the specification's share.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Liberty of both corners, the macros' typical views in each, and the SDC read once parasitics are known, so that
+# the reference pins of the port budgets are chosen from real latencies.
+proc read_corner_libraries {} {
+  global corners vt_tags macro_masters lib_dir platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}[dict keys $corners]
+  dict for {corner tag} $corners {
+    foreach vt $vt_tags {
+      foreach lib [corner_libs $vt $tag] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $lib_dir/$master.lib
+    }
+  }
+}
+
+proc open_corners {database tree_built} {
+  global repair_dont_use signal_layers clock_layers clock_wire_layer
+  read_corner_libraries
+  read_db $database
+  set_layer_parasitics
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $repair_dont_use
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set ::clock_tree_built $tree_built
+}
+
+# Detailed placement with the scripted registers held at their sites, so that only the logic around them moves. Of
+# two scripted registers that repair has sized into each other, the second stays free.
+proc legalize {} {
+  global build_dir
+  set block [ord::get_db_block]
+  set file [open $build_dir/slices.txt]
+  set rows [dict create]
+  foreach line [split [read $file] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 6 && [string is integer [lindex $fields 0]]} {
+      set inst [$block findInst [lindex $fields 5]]
+      if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+      }
+    }
+  }
+  close $file
+  set held {}
+  dict for {y entries} $rows {
+    set edge -1
+    foreach entry [lsort -integer -index 0 $entries] {
+      lassign $entry left right inst
+      if {$left >= $edge} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        set edge $right
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -1,0 +1,345 @@
+source flow/settings.tcl
+source flow/load.tcl
+source flow/backend.tcl
+set_thread_count $threads
+open_corners $build_dir/scan.odb 0
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+# A buffer at a spot of the spine, between an existing net and a new one of the given name.
+proc add_buffer {master name x y input output_name} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc pin_x {name} {
+  global block
+  return [um [[[$block findBTerm $name] getBBox] xCenter]]
+}
+
+proc inst_x {inst} {
+  set box [$inst getBBox]
+  return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# regions between the macro columns, west to east
+set core [$block getCoreArea]
+set columns {}
+set macro_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend columns [list [um [$box xMin]] [um [$box xMax]]]
+    set macro_top [expr {max($macro_top, [um [$box yMax]])}]
+  }
+}
+set edge [um [$core xMin]]
+set tap_x {}
+foreach column [lsort -real -index 0 $columns] {
+  lassign $column left right
+  if {$left - $edge > 1.0} {
+    lappend tap_x [expr {($edge + $left) / 2}]
+  }
+  set edge [expr {max($edge, $right)}]
+}
+lappend tap_x [expr {($edge + [um [$core xMax]]) / 2}]
+set region_names [dict keys $regions]
+if {[llength $tap_x] != [llength $region_names]} {
+  error "cts: [llength $tap_x] gaps between macro columns for [llength $region_names] regions"
+}
+
+# The spine runs midway up the north strip, on a row.
+set core_y [um [$core yMin]]
+set spine_y [expr {($macro_top + $macro_row_halo + [um [$core yMax]]) / 2}]
+set spine_y [expr {$core_y + round(($spine_y - $core_y) / $row_height) * $row_height}]
+
+# core_clk spine: the root under the pin drives one spine buffer for the taps on each side of it
+set clock_net [[$block findBTerm core_clk] getNet]
+set sinks [$clock_net getITerms]
+set root_x [pin_x core_clk]
+set root [add_buffer $clock_root_cell core_clk_root $root_x $spine_y $clock_net core_clk_spine]
+set spine [dict create]
+foreach side {west east} {
+  set xs {}
+  foreach x $tap_x {
+    if {($x < $root_x) == ($side eq "west")} {
+      lappend xs $x
+    }
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  dict set spine $side [add_buffer $clock_spine_cell core_clk_spine_$side $x $spine_y $root core_clk_spine_$side]
+}
+set taps {}
+foreach region $region_names x $tap_x {
+  set side [expr {$x < $root_x ? "west" : "east"}]
+  dict set taps $region [add_buffer $clock_tap_cell core_clk_tap_$region $x $spine_y [dict get $spine $side] core_clk_$region]
+}
+
+# Every register and clock gate moves to the tap nearest in x. The SRAM clock pins stay off the tree until it is
+# built, because the tree builder would put them on a macro tree of their own.
+set srams {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $iterm
+    continue
+  }
+  set nearest ""
+  set distance 1e9
+  foreach region $region_names x $tap_x {
+    if {abs([inst_x $inst] - $x) < $distance} {
+      set distance [expr {abs([inst_x $inst] - $x)}]
+      set nearest $region
+    }
+  }
+  $iterm connect [dict get $taps $nearest]
+}
+
+# axi_clk trunk of the same root and tap cells, its tap above the slave
+set axi_net [[$block findBTerm axi_clk] getNet]
+set axi_sinks [$axi_net getITerms]
+set axi_x 0.0
+foreach iterm $axi_sinks {
+  set axi_x [expr {$axi_x + [inst_x [$iterm getInst]] / [llength $axi_sinks]}]
+}
+set axi_y [expr {$spine_y + $row_height}]
+set axi_root [add_buffer $clock_root_cell axi_clk_root [pin_x axi_clk] $axi_y $axi_net axi_clk_spine]
+set axi_spine [add_buffer $clock_spine_cell axi_clk_spine_driver [expr {([pin_x axi_clk] + $axi_x) / 2}] $axi_y $axi_root \
+  axi_clk_trunk]
+set axi_tap [add_buffer $clock_tap_cell axi_clk_tap $axi_x $axi_y $axi_spine axi_clk_slave]
+foreach iterm $axi_sinks {
+  $iterm disconnect
+  $iterm connect $axi_tap
+}
+
+# leaves below the taps and below every clock gate
+set leaf_nets [concat [dict values $taps] [list $axi_tap]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+
+# The spine stays where it was placed, since the tree builder would move each tap to the middle of its leaves.
+legalize
+foreach inst [$block getInsts] {
+  if {[string match *_clk_root [$inst getName]] || [string match *_clk_spine_* [$inst getName]] || [string match *_clk_tap* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets {$net getName}]] -buf_list $clock_tree_cells \
+  -root_buf [lindex $clock_tree_cells 0] -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -apply_ndr none
+
+# Each SRAM gets a buffer at its clock pin, fed from the spine on its side.
+foreach iterm $srams {
+  set inst [$iterm getInst]
+  set side [expr {[inst_x $inst] < $root_x ? "west" : "east"}]
+  set box [$iterm getBBox]
+  set name [lindex [split [$inst getName] .] end-1]
+  set net [add_buffer $clock_tap_cell core_clk_sram_$name [um [$box xMin]] [um [$box yMin]] [dict get $spine $side] \
+    core_clk_sram_$name]
+  $iterm connect $net
+}
+legalize
+
+# propagated clocks and port budgets against the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The subtree of a register: the load pin, on the output net of its tap or clock gate, that leads down to it.
+# Registers straight on that net form one subtree.
+proc subtree_of {iterm} {
+  set load $iterm
+  while {1} {
+    set driver [driver_of [$load getNet]]
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match *_clk_tap* [$inst getName]]} {
+      if {$load eq $iterm} {
+        return [list [[$load getNet] getName] direct]
+      }
+      return [list [[$load getNet] getName] [[$load getInst] getName]]
+    }
+    set load [$inst findITerm A]
+  }
+}
+
+# Delay buffers in series ahead of load pins that share one net, at the first pin.
+proc delay_loads {loads count} {
+  global block clock_delay_cell delay_count
+  set net [[lindex $loads 0] getNet]
+  set box [[lindex $loads 0] getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set name clock_delay_[incr delay_count]
+    set output [add_buffer $clock_delay_cell $name [um [$box xMin]] [um [$box yMin]] $net $name]
+    set net $output
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+set delay_count 0
+set split_count 0
+
+# mean latency of each subtree at a corner, in ps, with its load pins
+proc subtree_latencies {corner} {
+  global block
+  set found [dict create]
+  set times [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corner_times} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set key [subtree_of $iterm]
+      if {[lindex $key 1] eq "direct"} {
+        dict lappend found $key $iterm
+      } elseif {![dict exists $found $key]} {
+        dict set found $key [[$block findInst [lindex $key 1]] findITerm A]
+      }
+      dict lappend times $key [expr {1e12 * [dict get $corner_times $corner]}]
+    }
+  }
+  set result {}
+  dict for {key values} $times {
+    lappend result [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values] [dict get $found $key]]
+  }
+  return $result
+}
+
+# The tree builder leaves some leaf nets long enough for a slow edge at their far registers. Each such net gets a
+# second buffer for the half of its registers farther from its driver, until every clock pin meets the typical
+# corner's limit at the slow corner.
+for {set pass 0} {$pass < 3} {incr pass} {
+  sta::worst_slack_cmd max
+  set slow_nets [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_pin_slew_ps} {
+      dict set slow_nets [[sta::sta_to_db_pin $pin] getNet] 1
+    }
+  }
+  foreach net [dict keys $slow_nets] {
+    lassign [[driver_of $net] getAvgXY] found x0 y0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+      }
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+    set split [add_buffer [lindex $clock_tree_cells 0] clock_split_[incr split_count] [um $x] [um $y] $net \
+      clock_split_$split_count]
+    foreach entry $far {
+      [lindex $entry 3] disconnect
+      [lindex $entry 3] connect $split
+    }
+  }
+  puts "clock slew pass $pass: [dict size $slow_nets] leaf nets split"
+  if {![dict size $slow_nets]} {
+    break
+  }
+  legalize
+  estimate_parasitics -placement
+}
+
+# The tree builder does not balance the subtrees of the taps and clock gates against each other, so every subtree,
+# of either clock, gets delay buffers at its top until its mean reaches that of the latest subtree at the slow corner.
+# This also brings the axi_clk registers to the core_clk mean, for the same-edge hold checks between the two.
+set slow_corner [lindex [dict keys $corners] 0]
+set fast_corner [lindex [dict keys $corners] end]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set subtrees [subtree_latencies $slow_corner]
+  set means [lmap entry $subtrees {lindex $entry 0}]
+  set target [tcl::mathfunc::max {*}$means]
+  set added 0
+  foreach entry $subtrees {
+    lassign $entry mean count loads
+    set count [expr {int(($target - $mean) / $clock_delay_step_ps)}]
+    if {$count > 0} {
+      delay_loads $loads $count
+      incr added $count
+    }
+  }
+  puts [format "clock balance pass %d: %d subtrees from %.1f to %.1f ps, %d delay buffers added" $pass \
+    [llength $subtrees] [tcl::mathfunc::min {*}$means] $target $added]
+  if {$added == 0} {
+    break
+  }
+  legalize
+  estimate_parasitics -placement
+}
+
+# SRAM clocks lead the register mean at the fast corner by the macros' hold, with one delay step to spare, and are
+# kept no earlier than that, since the read data would then need hold repair at the slow corner.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set mean [mean_clock_arrival core_clk $fast_corner]
+  set added 0
+  dict for {pin corner_times} [dict get [::clock_arrival::latencies] core_clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set lead [expr {$mean - 1e12 * [dict get $corner_times $fast_corner]}]
+    set count [expr {int(($lead - $sram_lead_ps - $clock_delay_step_fast_ps) / $clock_delay_step_fast_ps)}]
+    if {$count > 0} {
+      delay_loads [list [[[driver_of [$iterm getNet]] getInst] findITerm A]] $count
+      incr added $count
+    }
+    puts [format "%s leads the core_clk mean by %.1f ps at %s" [get_full_name $pin] $lead $fast_corner]
+  }
+  if {$added == 0} {
+    break
+  }
+  legalize
+  estimate_parasitics -placement
+}
+read_sdc constraints/func.sdc
+
+# timing repair at both corners
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+legalize
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ps
+legalize
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+legalize
+check_placement -verbose
+
+# cells that the tree and repair added
+global_connect
+
+write_db $build_dir/cts.odb
