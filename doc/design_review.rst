@@ -99,8 +99,9 @@ Plan review
        to core miss hold by about 130 ps at the slow corner and 90 ps at the fast
        corner, which takes 300 to 500 hold buffers.
      - medium
-     - The ``axi_clk`` leaves hang on the core spine, with insertion delay within
-       30 ps of the ``core_clk`` mean at both corners.
+     - The ``axi_clk`` tree is built beside the core spine from the same cells and
+       balanced to within 30 ps of the ``core_clk`` mean at both corners. The first
+       routed run gives +5.7 ps at the slow corner and -8.9 ps at the fast one.
      - Clock skew report after the clock tree, at both corners.
    * - R8
      - ``ALIGN`` = 20 and ``tx_valid`` low for one cycle at cycle 100. The entries

@@ -43,9 +43,9 @@ crest-factor reduction block that feeds it and its east edge towards the interpo
      - 17
      - M5
 
-The exact pin positions will be given by the LEF abstract. Inside the block M1 to M7
-carry signals and M8 and M9 the power grid. Each data port is registered at its pin, and
-the port budgets, which assume a ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on
+The exact pin positions will be given by the LEF abstract. Inside the block M2 to M7
+carry signals, M1 only the cells' pins and rails, and M8 and M9 the power grid. Each
+data port is registered at its pin, and the port budgets, which assume a ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on
 each output, are given in *Ludlow-DPD interface*, section Ports.
 
 Clocks
@@ -56,12 +56,14 @@ with the rising edges of ``axi_clk`` aligned at the pins with every second risin
 of ``core_clk``. The block times all paths between the two clocks as single-cycle
 synchronous paths and contains no synchronizer. Its constraints define both clocks at
 their pins with aligned edges, so the chip must deliver them aligned at the pins. Inside
-the block the ``axi_clk`` leaves hang on the ``core_clk`` spine.
+the block each clock has its own spine, and the ``axi_clk`` tree is balanced to the mean
+insertion delay of ``core_clk``.
 
 The port budgets are measured from the mean clock arrival at the block's registers. The
 chip must therefore balance the clocks of the neighbouring blocks against the block's
-insertion delay of each clock, which the Liberty view will give once the clock tree is
-built. The sample latency is 12 ``core_clk`` cycles from ``tx_*`` to both ``carrier_*``
+insertion delay of each clock. The insertion delays of the built tree are given in
+*Ludlow-DPD specification*, section Clock structure, until a Liberty view carries them.
+The sample latency is 12 ``core_clk`` cycles from ``tx_*`` to both ``carrier_*``
 and ``peaking_*``, equal on both outputs, so any difference between the two drives at
 the combiner comes from the paths outside the block.
 
@@ -153,19 +155,25 @@ Hand-off views
    * - View
      - Built by
    * - GDS
-     - ``make gds``, from the routed design
-   * - LEF abstract
-     - Not built yet
-   * - Liberty timing model
-     - Not built yet
+     - ``make gds``, written by KLayout from the final DEF with the platform's layer
+       map. The standard cells are placed as instances of their own layouts. The SRAMs
+       have no layout in the kit and stay empty cells.
+   * - DEF
+     - ``make final``, from the routed design
    * - Netlist
      - ``make synth`` for the synthesized netlist, ``make final`` for the netlist
        after routing
    * - SPEF
      - ``make final``, extracted from the routed design
    * - SDC
-     - Not written yet as a hand-off view. The constraints of the functional and scan
-       shift modes are kept with the design and read by the flow.
+     - The committed constraints, one file for the functional mode and one for scan
+       shift, which share the file of the block's environment
+   * - LEF abstract
+     - No build target yet
+   * - Liberty timing model
+     - No build target yet
 
-``make signoff`` rebuilds the layout and runs the sign-off. The block is not signed off
-yet, and the README lists what is open.
+The final views are written from the routed design without the repairs of the ECO
+stage, and that design does not meet setup and hold yet, as given in *Ludlow-DPD
+specification*, section Routed timing. ``make signoff`` rebuilds the layout and runs
+the sign-off. The block is not signed off yet, and the README lists what is open.

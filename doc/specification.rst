@@ -7,7 +7,7 @@ transmit stream from crest-factor reduction, splits it into a carrier drive and 
 peaking drive, predistorts each drive with a memory polynomial indexed by the
 envelope of the input, and adapts the coefficients by LMS from the combined feedback
 of the observation receiver. The block is hardened flat in ASAP7 as ``ludlow_dpd`` at
-1228.8 MHz, with about 48,700 placed cells and six SRAM macros. The transmitter chip
+1228.8 MHz, with about 53,000 placed cells and six SRAM macros. The transmitter chip
 places eight copies, one for each antenna path.
 
 Samples arrive one per core cycle and leave on both outputs a constant 12 cycles
@@ -771,14 +771,39 @@ table reads that they address are off until the first sample arrives.
 Test
 ====
 
-The block has full scan with eight chains, stitched by placement. Chain 7 holds the
-AXI domain alone and chains 0 to 6 the core domain, so that no chain crosses between
-clock trees. The RTL does not read ``scan_in`` and ties ``scan_out`` to 0. The flow
-replaces each flop by a scan flop at the floorplan, with the scan input tied to the
-flop's inverted output until the chains are stitched, so that the later stages time
-the netlist that is taped out. The ASAP7 scan flop has only an inverted output, so a bit
-reaches ``scan_out`` inverted once for every flop it passes, and the scan shift
-simulation allows for the length of each chain.
+The block has full scan with eight chains. The RTL does not read ``scan_in`` and ties
+``scan_out`` to 0. The flow replaces each flop by a scan flop at the floorplan, with
+the scan input tied to the flop's inverted output until the chains are stitched, so
+that the later stages time the netlist that is taped out. The chains are stitched
+after detailed placement, ahead of the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Contents
+   * - 0 to 6
+     - ``core_clk``
+     - 793
+     - The ``core_clk`` flops, in seven bands in x from west to east
+   * - 7
+     - ``axi_clk``
+     - 104
+     - The AXI slave and its reset tree
+
+No chain crosses between the clock trees. Within its band a chain runs along
+horizontal stripes in a serpentine, up over every second stripe and back down over the
+others, so that it starts and ends near its pins on the south edge. Each chain ends on
+a flop with a synchronous reset, so that ``scan_out`` is known after a functional
+reset, and that flop is never fed from the other clock. A buffer beside the last flop
+drives the ``scan_out`` pin in place of the tie cell.
+
+The ASAP7 scan flop has only an inverted output, so a bit reaches ``scan_out`` inverted
+once for every flop it passes. The scan shift simulation allows for the length of each
+chain, and on the final netlist it flushes all eight chains.
 
 Floorplan
 =========
@@ -913,13 +938,38 @@ channel and chains 6 and 7 below the peaking channel.
 Routing and power
 -----------------
 
-Signal routing uses M1 to M7. The power grid has M1 and M2 followpin rails and M8
-and M9 straps, with stacked vias down to the rails and to the macros' M4 supply pins.
-The M9 straps are 0.8 um wide at a pitch of 10.8 um for each net and are the block's
-supply pins. Each M8 strap is narrow and runs midway between two rails, because the
-grid generator finds no room for the stacked vias of a rail that an M8 strap covers or
+Signal wires are routed on M2 to M7 and clock wires on M4 to M7. M1 carries only the
+cells' pins and the rails. The power grid has M1 and M2 followpin rails and M8 and M9
+straps, with stacked vias down to the rails and to the macros' M4 supply pins. The M9
+straps are 0.8 um wide at a pitch of 10.8 um for each net and are the block's supply
+pins. Each M8 strap is narrow and runs midway between two rails, because the grid
+generator finds no room for the stacked vias of a rail that an M8 strap covers or
 comes near. The static drop must stay under 3% of the supply on each rail, taking 3 mW
 for each 256x128 macro and 2 mW for the 256x64 macro, 17 mW in all.
+
+.. list-table:: Routing and power of the first routed run
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Result
+   * - Global route overflow
+     - None on any layer
+   * - Detailed route violations
+     - 0 after 64 iterations
+   * - Antenna violations
+     - 0
+   * - Filler cells
+     - 353,072
+   * - Static drop (estimate)
+     - 1.49%
+   * - Power on the testbench workload (estimate)
+     - 63.5 mW
+
+The drop and the power are estimates, because the SRAM views are typical only. The
+stacked-via arrays of the grid break the rules M7.W.2, M8.S.1, M9.L.1, V6.S.1,
+V6.S.2, V6.S.3, V8.S.1 and V8.S.2 of the DRC deck. The grid connections that build
+these arrays need a cut pitch, and this is open.
 
 Slice placement
 ---------------
@@ -948,14 +998,65 @@ and SRAM reads between it and the input pins, and orders the bits of a column by
 of the pin that each comes from or drives. After routing and repair no scripted
 register may lie more than 2 um from its site, and the slice report gives the largest
 displacement. In the first placement run the script placed 3,274 registers, and the
-largest displacement after repair was 1.35 um.
+largest displacement after repair was 1.35 um. In the first routed run the largest
+displacement was 1.350 um, and no register exceeded the bound.
 
 Clock structure
 ===============
 
-The clocks enter at the middle of the north edge. ``core_clk`` runs in a placed
-west-to-east spine in the north strip with one tap for each region, and the tree
-builder makes the leaves below each tap.
+Both clocks enter at the middle of the north edge, and each runs in a placed spine
+halfway up the north strip, on a row. The root buffer of ``core_clk`` sits under its
+pin and drives two spine buffers, one for the taps west of the pin and one for those
+east of it. Each region has one tap at the centre of its gap between macro columns,
+and the flow finds these positions from the placed macros. Every register and clock
+gate is connected to the tap nearest in x. ``axi_clk`` has its own root, spine buffer
+and tap one row above, with its tap over the slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Buffer
+     - Cell
+     - Place
+   * - Root
+     - ``BUFx24_ASAP7_75t_L``
+     - Under each clock pin
+   * - Spine
+     - ``BUFx16f_ASAP7_75t_L``
+     - One for each side of the ``core_clk`` pin, one for ``axi_clk``
+   * - Tap
+     - ``BUFx16f_ASAP7_75t_L``
+     - One for each region (west, splitter, carrier, peaking, east), one for
+       ``axi_clk``
+   * - Tree
+     - ``BUFx12f_ASAP7_75t_L``
+     - Below the taps and the clock gates
+   * - Delay
+     - ``BUFx4f_ASAP7_75t_L``
+     - At the top of a subtree, or ahead of an SRAM clock pin
+
+The roots, spine buffers and taps are placed as FIRM before the tree is built, because
+the tree builder otherwise moves each tap about 40 um down into its leaves. The tree
+builder makes the leaves below the five tap nets, the ``axi_clk`` tap net and the
+outputs of all 77 clock gates. The SRAM clock pins are kept off these nets, since the
+tree builder would give them a tree of their own. Each SRAM clock pin is driven by its
+own buffer, fed from the spine buffer on its side.
+
+The tree builder does not balance the subtrees of the taps and clock gates against
+each other, and it leaves their mean insertion delays between 135 and 391 ps at the
+slow corner. A scripted pass therefore adds delay buffers, in steps of 16 ps, at the
+top of every subtree of either clock until its mean reaches that of the latest
+subtree at the slow corner. This takes about 540 buffers and also brings ``axi_clk``
+to the ``core_clk`` mean. Each SRAM clock is then delayed, in steps of 10 ps at the
+fast corner, until it leads the ``core_clk`` mean by 40 ps plus one step at the fast
+corner. It is kept no earlier than that, because the read data would otherwise need
+hold repair at the slow corner. A leaf net whose far registers see a slow edge at the
+slow corner has the half of its registers farther from its driver moved onto a second
+tree buffer.
+
+Timing repair may use SLVT cells from the clock tree on. Hold is repaired in the
+functional mode only, with ``scan_en`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -963,14 +1064,14 @@ builder makes the leaves below each tap.
 
    * - Rule
      - Reason
-   * - SRAM clock pins ahead of the registers by at least 40 ps at the fast corner
-       (about 65 ps at the slow corner)
+   * - SRAM clock pins ahead of the mean arrival over all ``core_clk`` registers by
+       at least 40 ps at the fast corner
      - Covers the macros' 50 ps hold on every input and gives the read the same margin
-   * - ``axi_clk`` leaves on the same spine, insertion delay within 30 ps of the
-       ``core_clk`` mean at both corners
+   * - ``axi_clk`` mean insertion delay within 30 ps of the ``core_clk`` mean at
+       every corner
      - Every crossing bit meets its same-edge hold check without repair
    * - Port registers on the west and east edges within 40.7 ps (5% of the period)
-       of the mean arrival over all ``core_clk`` registers
+       of the ``core_clk`` mean
      - The port budgets hold at every port register, so the spine is balanced end
        to end
    * - Clock-pin slew under 60 ps at the typical corner
@@ -979,11 +1080,71 @@ builder makes the leaves below each tap.
 The SRAM hold requirement is 50 ps plus 8 ps of hold uncertainty. With the SRAM clock
 40 ps early, a launching register needs only 18 ps from its clock edge, which its
 clock-to-output of about 40 ps at the fast corner exceeds, so none of the 764 SRAM
-inputs needs a hold buffer. These SRAM figures rest on the typical-only model and are
-estimates. In the same way a skew of at most 30 ps between the two clocks plus the
-8 ps uncertainty stays below that clock-to-output. A short local tree for ``axi_clk``,
-about 100 ps deep against a core tree of about 300 ps, would leave about 130 ps of hold
-to repair at the slow corner on every crossing bit.
+inputs needs a hold buffer. In the same way a skew of at most 30 ps between the two
+clocks plus the 8 ps uncertainty stays below that clock-to-output. For this reason
+``axi_clk`` is balanced to the ``core_clk`` mean and not given a short local tree,
+which would leave hold to repair on every crossing bit.
+
+.. list-table:: Clock tree of the first routed run, in ps
+   :header-rows: 1
+   :widths: 40 13 13 13 21
+
+   * - Figure
+     - Slow (WC)
+     - Typical (TC)
+     - Fast (BC)
+     - Rule
+   * - ``core_clk`` mean insertion delay
+     - 386.2
+     - 292.0
+     - 238.4
+     -
+   * - ``core_clk`` spread over the registers
+     - 107.8
+     - 91.7
+     - 85.5
+     -
+   * - ``axi_clk`` mean insertion delay
+     - 391.9
+     - 289.3
+     - 229.6
+     -
+   * - ``axi_clk`` spread over the registers
+     - 14.3
+     - 10.3
+     - 7.4
+     -
+   * - ``axi_clk`` mean less ``core_clk`` mean
+     - +5.7
+     - -2.7
+     - -8.9
+     - Met
+   * - Largest distance of a port register from the ``core_clk`` mean
+     - 6.2
+     - 3.9
+     - 6.6
+     - Met
+   * - SRAM clock lead over the ``core_clk`` mean (estimate)
+     - 75 to 87
+     - 60 to 69
+     - 50 to 59
+     - Met
+   * - SRAM clock lead over the earliest ``core_clk`` register (estimate)
+     -
+     -
+     - 32.5 to 42.1
+     -
+   * - Largest clock-pin slew
+     - 118.5
+     - 114.9
+     - 114.6
+     - Not met
+
+The SRAM figures rest on the typical-only SRAM model and are estimates. Against the
+earliest register alone the SRAM clock leads by less than 40 ps, so that register, if
+it launches an SRAM input, needs up to 25.5 ps from its clock edge, which is still
+below its clock-to-output. The slew rule is open. 22 of the 5,655 register clock pins
+exceed it, all on three leaf nets that the splitting of slow leaf nets did not mend.
 
 Timing budget
 =============
@@ -1116,6 +1277,48 @@ register.
      - setup 35
      - 10
      - about 720
+
+Routed timing
+-------------
+
+The first routed run was timed with parasitics extracted from the routed design and
+propagated clocks.
+
+.. list-table:: First routed run
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Corner
+     - Result
+   * - Setup WNS
+     - Slow
+     - -21.4 ps at 14 endpoints
+   * - Setup TNS
+     - Slow
+     - -166 ps
+   * - Hold WNS
+     - Slow
+     - +1.5 ps
+   * - Hold WNS
+     - Typical
+     - -2.1 ps
+   * - Hold WNS
+     - Fast
+     - -6.5 ps at 27 endpoints
+   * - SLVT share of the cells
+     -
+     - 3.08%
+
+The failing setup paths are in the stage 5 splitter trees, and the failing hold paths
+at the fast corner are scan-in paths. Setup at the slow corner and hold at the typical
+and fast corners are open. SLVT is allowed from the clock tree on, because setup after
+the tree reached 0 only with it and stood at -105 ps without it.
+
+The ECO stage repairs timing on the routed database. Before its incremental detailed
+route, 7 resizes bring setup to +0.85 ps and 210 hold buffers bring hold to +5.0 ps.
+That detailed route breaks, because the global guides are rebuilt for every net, so
+the final views are written from the routed database without these repairs.
 
 Size and memory depth
 =====================

@@ -49,3 +49,33 @@ area without taps and macros.
      - not routed
      - 48,675
      - 7,263 um2
+   * - r04
+     - 6b275cd with one gain copy per tree (scratch)
+     - repair, ideal clocks
+     - -5.3 ps, and +2.3 ps with the ABC speed script
+     - -7.1 ps, and 0
+     - not repaired
+     - not routed
+     - not routed
+     - 49,062 and 53,532
+     - 7,333 and 7,919 um2
+   * - r05
+     - 6b275cd
+     - clock tree, placement parasitics
+     - +0.09 ps
+     - 0
+     - +5.0 ps
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+   * - r06
+     - 6b275cd (netlist equal to 3f5abc0's)
+     - routed, GDS, full sign-off
+     - -21.4 ps
+     - -166 ps
+     - +1.5 ps SS, -6.5 ps FF
+     - 0
+     - 0 router, 23,386 deck markers in the grid's via arrays
+     - 52,947
+     - 7,652 um2
