@@ -69,8 +69,9 @@ corners, parasitics, sdc, constrained, exceptions and goals.
      - not built
      - 114.9 ps (limit 60)
 
-The setup misses moved from stage 8 (r03) to the stage 5 splitter trees, and
-the hold misses are scan-in paths at FF. Both are the ECO's work, so the ECO's
+The setup misses moved from stage 8 (r03) to the stage 5 splitter trees. The
+hold misses at FF are scan-in paths and core-to-AXI paths into the read-data
+registers, where axi_clk arrives 8.9 ps before the core mean. Both are the ECO's work, so the ECO's
 detailed route is the first fix: it must keep the route stage's guides. The
 clock-pin slew comes from three leaf nets whose split was judged on placement
 estimates, and the DRC markers all lie in the power grid's stacked-via arrays,
@@ -81,3 +82,6 @@ run on the final netlist after this sign-off run.
 
 .. image:: r06_final.png
    :width: 600
+
+A second run with ``--record`` wrote the main figures to ``runs/signoff.csv``.
+With the misses listed in ``signoff/pending`` it ended with SIGNOFF OPEN.

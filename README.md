@@ -18,9 +18,10 @@ protocol checks in *Ludlow-DPD protocol models* and the review findings in
 
 The block is **not signed off**. The RTL, testbench, protocol models, constraints
 and the whole flow to GDS exist, and the first full `signoff` run (r06) ended with
-SIGNOFF FAIL on five checks: setup and hold slack, clock-pin slew, one signal slew,
-DRC markers in the power grid's via arrays, and the figure record. Every miss is
-listed with its figure and cause in `signoff/pending`. The ECO stage is written, but
+SIGNOFF FAIL on setup and hold slack, clock-pin slew, one signal slew, DRC markers in
+the power grid's via arrays, and the missing figure record. With every miss listed
+with its figure and cause in `signoff/pending` and the figures recorded in
+`runs/signoff.csv`, the same run gives SIGNOFF OPEN. The ECO stage is written, but
 its detailed route breaks, so the final views come from the routed database.
 
 ## Targets and results
@@ -28,7 +29,7 @@ its detailed route breaks, so the final views come from the routed database.
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0 | -21.4 ps at 14 endpoints, TNS -166 ps (open) | r06 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +1.5 ps at SS, -6.5 ps at FF on scan-in paths (open) | r06 |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +1.5 ps at SS, -6.5 ps at FF on scan-in and core-to-AXI paths (open) | r06 |
 | Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met | constrained at the mean clock arrival; sdc and constrained pass; the ports are not among the failing paths | r06 |
 | Latency, both outputs | <= 17 cycles, equal | 12 and 12 | testbench workload run, r06 |
 | Forward throughput | 1 sample per cycle | 1.0 | testbench workload run, r06 |
@@ -54,7 +55,6 @@ at every commit since 73a395d.
 - Split the three slow clock leaf nets on routed estimates and rebuild from the
   clock tree.
 - Give the grid's stacked-via connects a cut pitch and rebuild from the floorplan.
-- Record the main figures in `runs/signoff.csv` once a run passes.
 - LEF and Liberty views of the block have no target yet.
 
 ## Tools
