@@ -10,6 +10,18 @@ nets it never touched, because a fresh session rebuilt the global guides of
 every net. The final views therefore come from the routed database without the
 ECO.
 
+A later probe on a scratch copy found the cause in the ECO stage's own
+``extract_parasitics`` on the routed database. Extraction rewrites the wire of
+every net (53,471 of them) and drops the router's patches, and the incremental
+route then takes those wires as kept routing. The global guides were unchanged
+(0 of 53,496 nets differed after an empty incremental global route). With the
+extraction moved to the route stage, after its database is written, and the ECO
+reading that SPEF, the checkConnectivity breaks fell from 4,188 to 0 and the
+first iteration from 629,291 violations to 568. The second iteration left 28.
+The third stopped on DRT-1231, a scan-in pin with no access point on a net that
+the ECO had not touched. That fix is not in the committed flow yet, and no
+routed slack exists for it.
+
 .. code-block:: text
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow

@@ -50,8 +50,10 @@ at every commit since 73a395d.
 
 ## Open work
 
-- Mend the ECO's detailed route so that it keeps the route stage's guides, then let
-  it repair the 14 setup and 27 hold endpoints.
+- Move the parasitic extraction from the ECO stage to the end of the route stage,
+  because extraction rewrites the routed wires that the ECO's incremental route
+  keeps (r06). Then handle the pins left without access (DRT-1231) and let the ECO
+  repair the 14 setup and 27 hold endpoints.
 - Split the three slow clock leaf nets on routed estimates and rebuild from the
   clock tree.
 - Give the grid's stacked-via connects a cut pitch and rebuild from the floorplan.
