@@ -24,7 +24,7 @@ SDC = constraints/func.sdc constraints/scan_shift.sdc constraints/environment.sd
 SIGNOFF = signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
 .PHONY: all synth floorplan slices place repair report image checks ci-flow ci early cells clean \
-  scan cts global_route route eco final gds clocks slices-final image-final layout signoff \
+  scan cts global_route route eco final gds clocks slices-final image-final layout views signoff \
   scan-shift reset-x slvt-final scan-shift-cut reset-x-lost-reset
 
 all: report image
@@ -76,15 +76,15 @@ global_route: cts
 	  "$(BUILD)/global_route.odb" $(OPENROAD) flow/global_route.tcl
 
 route: global_route
-	@$(RUN) route "$(BUILD)/global_route.odb flow/route.tcl $(BACKEND)" "$(BUILD)/route.odb" $(OPENROAD) flow/route.tcl
+	@$(RUN) route "$(BUILD)/global_route.odb flow/route.tcl $(BACKEND)" "$(BUILD)/route.odb $(BUILD)/route.spef" \
+	  $(OPENROAD) flow/route.tcl
 
 eco: route
-	@$(RUN) eco "$(BUILD)/route.odb $(BUILD)/slices.txt flow/eco.tcl $(SDC) $(BACKEND)" "$(BUILD)/eco.odb" \
-	  $(OPENROAD) flow/eco.tcl
+	@$(RUN) eco "$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/slices.txt flow/eco.sh flow/eco.tcl flow/eco_route.tcl \
+	  $(SDC) $(BACKEND)" "$(BUILD)/eco.odb" flow/eco.sh $(THREADS)
 
-# The final views come from the routed database. The ECO stage's detailed route breaks on regenerated guides, so it
-# is left out until that is mended; FINAL_FROM=eco takes its database instead.
-FINAL_FROM ?= route
+# The final views come from the ECO's database; FINAL_FROM=route takes the routed one without the ECO.
+FINAL_FROM ?= eco
 
 final: $(FINAL_FROM)
 	@$(RUN) final "$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(SDC) $(BACKEND)" \
@@ -115,6 +115,23 @@ image-final: final
 
 layout: gds clocks slices-final image-final
 
+# hand-off views: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode
+VIEWS = $(BUILD)/views
+VIEW_INPUTS = $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl constraints/views.sdc $(SDC) $(BACKEND)
+views: gds
+	@for corner in SS TT FF; do \
+	  $(RUN) views-$$corner "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN)_$$corner.lib" \
+	    env VIEW=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	@$(RUN) views-func "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc" \
+	  env VIEW=func $(OPENROAD) flow/views.tcl
+	@$(RUN) views-scan_shift "$(VIEW_INPUTS)" "$(VIEWS)/$(DESIGN)_scan_shift.sdc" \
+	  env VIEW=scan_shift $(OPENROAD) flow/views.tcl
+	@cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	@cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
+	@cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
+	@ls -l $(VIEWS)
+
 # own gate-level checks on the final netlist
 scan-shift: final
 	scripts/scan_shift.sh $(BUILD)/final.odb $(BUILD)/scan_chains.txt
@@ -137,7 +154,7 @@ reset-x-lost-reset: synth
 	tclsh tests/cases/lost_reset.tcl $(BUILD)/synth.v build/dft/lost_reset.v
 	! scripts/reset_x.sh build/dft/lost_reset.v
 
-signoff: layout scan-shift reset-x slvt-final
+signoff: layout views scan-shift reset-x slvt-final
 	$(SIGNOFF) --out build/signoff/$(DESIGN)
 
 # own checks of the placed design against the targets

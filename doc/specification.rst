@@ -1386,3 +1386,42 @@ ideal clocks.
 
 The hold figure is on the AXI input pins, which are not repaired before the clock tree
 is built.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3f5abc0, the last commit that changed ``rtl/`` or
+``design.json``. Its synthesized netlist is byte for byte that of commit 6b275cd, since
+3f5abc0 added only assertions, which synthesis leaves out. No run, testbench run or
+review row calls for a further RTL change: the review rows I1 and I2 describe behaviour
+that *Ludlow-DPD interface* and *Ludlow-DPD integration notes* state, and I3 is a
+condition that the schedule meets (*Ludlow-DPD design review*). From here on an RTL
+change needs a reason from a report, a review row or a failing test, named in its
+commit.
+
+.. list-table:: Figures at RTL freeze (``MEMORY_DEPTH`` = 2)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Synthesized cells
+     - 47,388, of which 5,655 flops
+   * - Synthesized cell area
+     - 6,524.7 um² (Yosys, SS Liberty, before scan)
+   * - Macro area
+     - 7,724.6 um²: five 256x128 macros of 1,404.48 um² and one 256x64 macro of
+       702.24 um²
+   * - Cell area at the floorplan
+     - 6,768.3 um², with each flop a scan flop and the taps placed
+   * - Core
+     - 232.200 by 116.100 um (2:1, 430 rows)
+   * - Die
+     - 240.840 by 120.420 um (2:1)
+   * - Starting utilization
+     - 54.19%, counting cells, taps and macros
+
+The floorplan check (``make checks``, in CI) holds the die and the core to these
+dimensions and fails on any other outline. Run on the floorplan of ``MEMORY_DEPTH`` = 3
+(``make floorplan MEMORY_DEPTH=3``), whose outline is 250.020 by 125.010 um, it failed
+on both the die and the core.

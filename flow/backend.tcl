@@ -13,11 +13,15 @@ set clock_delay_step_fast_ps 10.0
 set clock_wire_layer M5
 set clock_cluster_size 30
 set clock_cluster_diameter 30
+set clock_leaf_link_um 20.0
 set clock_match_ps 30.0
 set sram_lead_ps 40.0
 set port_register_window_ps 40.7
 set clock_pin_slew_ps 55.0
 set hold_margin_ps 5.0
+# The ECO repairs setup on the route stage's extraction with a margin: on the first repaired database the flow's
+# extraction and sign-off's agreed to a fraction of a picosecond, and a repair to zero slack leaves no room.
+set eco_setup_margin_ps 3.0
 set port_buffer_cell BUFx4f_ASAP7_75t_L
 
 # routing

@@ -14,7 +14,8 @@ proc dbu {microns} {
   return [ord::microns_to_dbu $microns]
 }
 
-# A buffer at a spot of the spine, between an existing net and a new one of the given name.
+# A buffer at a spot of the spine, between an existing net and a new one of the given name. No net is named like an
+# instance, since SPEF would read such a net back as that instance's pins.
 proc add_buffer {master name x y input output_name} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -82,7 +83,7 @@ foreach side {west east} {
     }
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  dict set spine $side [add_buffer $clock_spine_cell core_clk_spine_$side $x $spine_y $root core_clk_spine_$side]
+  dict set spine $side [add_buffer $clock_spine_cell core_clk_spine_$side $x $spine_y $root core_clk_spine_${side}_net]
 }
 set taps {}
 foreach region $region_names x $tap_x {
@@ -148,6 +149,110 @@ clock_tree_synthesis -clk_nets [join [lmap net $leaf_nets {$net getName}]] -buf_
   -root_buf [lindex $clock_tree_cells 0] -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -apply_ndr none
 
+# The tree builder does not see the macros. It can leave a leaf buffer on the far side of a macro column from its
+# registers, or give one leaf registers on both sides of a column or at both ends of one, and the router then takes
+# that leaf net round the macro or along the column on the lower layers: in the first routed run, three such nets gave
+# 22 clock pins a typical-corner slew of 115 ps against the 60 ps limit, and with the registers grouped by column
+# alone, one register 64 um south of its leaf's others still reached 62 ps. Every leaf net's registers are therefore
+# grouped by the gap between macro columns that they sit in (the nearest tap in x), and within a gap into clusters
+# in which each register lies within the leaf cluster distance of another. The leaf buffer drives its largest cluster
+# from that cluster's centre, and each other cluster gets a buffer of its own at its centre, fed from the leaf
+# buffer's input, so that only the upper tree levels, which drive a few buffer inputs, run far.
+proc nearest_gap {x} {
+  global tap_x
+  set best 0
+  for {set i 1} {$i < [llength $tap_x]} {incr i} {
+    if {abs($x - [lindex $tap_x $i]) < abs($x - [lindex $tap_x $best])} {
+      set best $i
+    }
+  }
+  return $best
+}
+
+# single-linkage clusters of {x y iterm} entries, at a Manhattan distance in database units
+proc link_clusters {entries distance} {
+  set count [llength $entries]
+  set label {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend label $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $entries $i] xi yi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $entries $j] xj yj
+      if {abs($xi - $xj) + abs($yi - $yj) <= $distance} {
+        set from [lindex $label $j]
+        set to [lindex $label $i]
+        if {$from != $to} {
+          set label [lmap value $label {expr {$value == $from ? $to : $value}}]
+        }
+      }
+    }
+  }
+  set clusters [dict create]
+  foreach entry $entries value $label {
+    dict lappend clusters $value $entry
+  }
+  return [dict values $clusters]
+}
+
+set leaf_moves 0
+set leaf_splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$output eq "NULL" || $input eq "NULL"} {
+    continue
+  }
+  set groups [dict create]
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [nearest_gap [um $x]] [list $x $y $iterm]
+  }
+  if {!$leaf || ![dict size $groups]} {
+    continue
+  }
+  set clusters {}
+  dict for {gap entries} $groups {
+    lappend clusters {*}[link_clusters $entries [dbu $clock_leaf_link_um]]
+  }
+  set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters]
+  set first 1
+  foreach loads $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $loads {lindex $entry 0}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $loads {lindex $entry 1}]] / [llength $loads]}]
+    if {$first} {
+      set first 0
+      set box [$inst getBBox]
+      set box_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set box_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($box_x - $x) + abs($box_y - $y) > [dbu 10.0]} {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        incr leaf_moves
+      }
+      continue
+    }
+    set net [add_buffer [lindex $clock_tree_cells 0] clock_leaf_[incr leaf_splits] [um $x] [um $y] $input \
+      clock_leaf_${leaf_splits}_net]
+    foreach entry $loads {
+      [lindex $entry 2] disconnect
+      [lindex $entry 2] connect $net
+    }
+  }
+}
+puts "clock leaves: $leaf_moves leaf buffers moved to their registers, $leaf_splits added for registers apart from their leaf"
+
 # Each SRAM gets a buffer at its clock pin, fed from the spine on its side.
 foreach iterm $srams {
   set inst [$iterm getInst]
@@ -155,7 +260,7 @@ foreach iterm $srams {
   set box [$iterm getBBox]
   set name [lindex [split [$inst getName] .] end-1]
   set net [add_buffer $clock_tap_cell core_clk_sram_$name [um [$box xMin]] [um [$box yMin]] [dict get $spine $side] \
-    core_clk_sram_$name]
+    core_clk_sram_${name}_net]
   $iterm connect $net
 }
 legalize
@@ -198,7 +303,7 @@ proc delay_loads {loads count} {
   set box [[lindex $loads 0] getBBox]
   for {set i 0} {$i < $count} {incr i} {
     set name clock_delay_[incr delay_count]
-    set output [add_buffer $clock_delay_cell $name [um [$box xMin]] [um [$box yMin]] $net $name]
+    set output [add_buffer $clock_delay_cell $name [um [$box xMin]] [um [$box yMin]] $net ${name}_net]
     set net $output
   }
   foreach load $loads {
@@ -260,7 +365,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set x [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
     set split [add_buffer [lindex $clock_tree_cells 0] clock_split_[incr split_count] [um $x] [um $y] $net \
-      clock_split_$split_count]
+      clock_split_${split_count}_net]
     foreach entry $far {
       [lindex $entry 3] disconnect
       [lindex $entry 3] connect $split

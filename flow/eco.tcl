@@ -5,19 +5,7 @@ set_thread_count $threads
 open_corners $build_dir/route.odb 1
 set block [ord::get_db_block]
 
-# A net named like an instance reads back from SPEF as that instance's pins, so such nets are renamed first.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "eco: $renamed nets renamed"
-
-# extracted parasitics of the routed database at both corners
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/route.spef
+# parasitics of the routed database at both corners, extracted at the end of the route stage
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build_dir/route.spef
 }
@@ -35,7 +23,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# An output port whose net also feeds logic inside gets a buffer of its own, so that the port meets no logic.
+# An output port whose net also feeds logic inside gets a buffer of its own, so that the port meets no logic. The
+# port keeps its net, which bears its name, and the driver and the loads inside move to a new net ahead of the buffer:
+# a netlist in which the inside net kept the port's name would drive the port twice.
 set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -56,17 +46,20 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_[incr port_buffers]]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block port_net_$port_buffers]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set inside [odb::dbNet_create $block port_net_$port_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inside
+  }
+  [$buffer findITerm A] connect $inside
+  [$buffer findITerm Y] connect $net
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "eco: $port_buffers output ports buffered"
-repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -skip_pin_swap -skip_buffer_removal
 
 # Unchanged cells are locked around detailed placement, so that only new and resized cells move.
@@ -99,9 +92,4 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-
-detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/eco_drc.rpt -verbose 1
-write_db $build_dir/eco_route.odb
-filler_placement $fill_cells
-global_connect
-write_db $build_dir/eco.odb
+write_db $build_dir/eco_global_route.odb

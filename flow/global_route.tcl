@@ -24,4 +24,17 @@ global_route -end_incremental -congestion_report_file $build_dir/route_congestio
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# clock pins over the tree's slew target on the global routes, for the log: the tree was split on placement estimates
+set slow_pins 0
+set worst 0.0
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $clock_pin_slew_ps} {
+    incr slow_pins
+    puts [format "clock pin slew %.1f ps at %s" $slew [get_full_name $pin]]
+  }
+}
+puts [format "clock pins over %.0f ps on the global routes: %d, worst %.1f ps" $clock_pin_slew_ps $slow_pins $worst]
 write_db $build_dir/global_route.odb

@@ -63,6 +63,8 @@ set pin_layer_vertical M5
 set strap_width 0.8
 set strap_pitch 10.8
 set rail_strap_width 0.08
+set stack_cut_pitch 0.1
+set stack_cut_columns 6
 
 # placement and repair, with SLVT barred until a path needs it
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_SL}

@@ -41,6 +41,15 @@ foreach {name box} [list die $die core $core] {
   }
 }
 
+# The outline is fixed at RTL freeze (README, RTL freeze): the core that 54% starting utilization gives on a 2:1
+# rectangle for the frozen netlist, and the die with its margin.
+foreach {name box width height} [list die $die 240.840 120.420 core $core 232.200 116.100] {
+  if {abs([um [$box dx]] - $width) > 0.0005 || abs([um [$box dy]] - $height) > 0.0005} {
+    fail [format "outline: %s is %.3f x %.3f um, frozen at %.3f x %.3f um" $name [um [$box dx]] [um [$box dy]] \
+      $width $height]
+  }
+}
+
 # Starting utilization counts the cells of the floorplan, so the database of that stage is read beside this one.
 set start [odb::dbDatabase_create]
 odb::read_db $start $build_dir/floorplan.odb
