@@ -154,8 +154,14 @@ reset-x-lost-reset: synth
 	tclsh tests/cases/lost_reset.tcl $(BUILD)/synth.v build/dft/lost_reset.v
 	! scripts/reset_x.sh build/dft/lost_reset.v
 
-signoff: layout views scan-shift reset-x slvt-final
-	$(SIGNOFF) --out build/signoff/$(DESIGN)
+# The own gate-level checks and the sign-off command all run, and the target fails at the end if any of them failed.
+signoff: layout views
+	@status=0; \
+	for check in scan-shift reset-x slvt-final; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	exit $$status
 
 # own checks of the placed design against the targets
 checks: place

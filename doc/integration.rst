@@ -148,32 +148,39 @@ budgeted together. The drop analysis of the block takes 3 mW for each of the fiv
 Hand-off views
 ==============
 
+``make views`` writes every view into ``build/ludlow_dpd/views/``, from the final
+database of the ECO stage.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 28 72
 
    * - View
-     - Built by
-   * - GDS
-     - ``make gds``, written by KLayout from the final DEF with the platform's layer
-       map. The standard cells are placed as instances of their own layouts. The SRAMs
-       have no layout in the kit and stay empty cells.
-   * - DEF
-     - ``make final``, from the routed design
-   * - Netlist
-     - ``make synth`` for the synthesized netlist, ``make final`` for the netlist
-       after routing
-   * - SPEF
-     - ``make final``, extracted from the routed design
-   * - SDC
-     - The committed constraints, one file for the functional mode and one for scan
-       shift, which share the file of the block's environment
-   * - LEF abstract
-     - No build target yet
-   * - Liberty timing model
-     - No build target yet
+     - Contents
+   * - ``ludlow_dpd.gds``
+     - Written by KLayout from the final DEF with the platform's layer map. The
+       standard cells are placed as instances of their own layouts. The SRAMs have no
+       layout in the kit and stay empty cells.
+   * - ``ludlow_dpd.lef``
+     - Abstract with the signal pins on M4 and M5, the ``VDD`` and ``VSS`` pins on
+       the M9 straps, and M1 to M9 obstructed over the whole block
+   * - ``ludlow_dpd_SS.lib``, ``ludlow_dpd_TT.lib``, ``ludlow_dpd_FF.lib``
+     - Liberty timing models at SS (0.63 V, 100 C), TT and FF, each written in a
+       session that holds its corner alone, with the extracted parasitics and the
+       propagated clock tree
+   * - ``ludlow_dpd.v``
+     - Netlist after routing and the ECO, without fill and taps
+   * - ``ludlow_dpd.spef``
+     - Parasitics extracted from the final database
+   * - ``ludlow_dpd_func.sdc``, ``ludlow_dpd_scan_shift.sdc``
+     - The constraints of each mode as the timer holds them, with the register
+       clock pins that the port budgets refer to written out
 
-The final views are written from the routed design without the repairs of the ECO
-stage, and that design does not meet setup and hold yet, as given in *Ludlow-DPD
-specification*, section Routed timing. ``make signoff`` rebuilds the layout and runs
-the sign-off. The block is not signed off yet, and the README lists what is open.
+The Liberty models come from ``constraints/views.sdc``: the clocks, the functional
+case analysis and the on-chip variation of the block, but no driving cell, load,
+uncertainty or port budget. The chip's own timing applies those, and a driving cell
+in the block's constraints would be counted into every arc. The models' arcs through
+the SRAMs rest on their typical-only views and are estimates. The synthesized netlist
+is ``build/ludlow_dpd/synth.v`` (``make synth``). ``make signoff`` rebuilds the
+layout and the views and runs the sign-off, and the README gives its verdict and what
+is open.

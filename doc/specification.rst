@@ -942,34 +942,44 @@ Signal wires are routed on M2 to M7 and clock wires on M4 to M7. M1 carries only
 cells' pins and the rails. The power grid has M1 and M2 followpin rails and M8 and M9
 straps, with stacked vias down to the rails and to the macros' M4 supply pins. The M9
 straps are 0.8 um wide at a pitch of 10.8 um for each net and are the block's supply
-pins. Each M8 strap is narrow and runs midway between two rails, because the grid
-generator finds no room for the stacked vias of a rail that an M8 strap covers or
-comes near. The static drop must stay under 3% of the supply on each rail, taking 3 mW
+pins. Each M8 strap is narrow and runs on the middle of a row, midway between two
+rails, because the grid generator finds no room for the stacked vias of a rail that an
+M8 strap covers or comes near. There it keeps 75 nm from the M8 pads of the rails'
+stacks (the deck asks for 40 nm) and its V8 cuts keep their 57 nm from the stacks'.
+Each stacked via, from a rail or from a macro pin up to M9, is a single row of cuts at
+a pitch of 100 nm with at most six cuts on each cut layer. The pitch keeps the V6 and
+V7 cuts 68 nm apart and the V8 cuts 60 nm apart, where the deck asks for 45 and 57 nm,
+and the six cuts keep each M7 pad 554 nm wide, under the 640 nm that M7 allows
+across its direction. The static drop must stay under 3% of the supply on each rail, taking 3 mW
 for each 256x128 macro and 2 mW for the 256x64 macro, 17 mW in all.
 
-.. list-table:: Routing and power of the first routed run
+.. list-table:: Routing and power, r06 (first routed run) and r08 (clean rebuild)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 28 28
 
    * - Figure
-     - Result
+     - r06
+     - r08
    * - Global route overflow
      - None on any layer
+     - None on any layer
    * - Detailed route violations
-     - 0 after 64 iterations
-   * - Antenna violations
      - 0
-   * - Filler cells
-     - 353,072
-   * - Static drop (estimate)
+     - 0, and 0 after the ECO
+   * - DRC markers beyond a stock block's
+     - 23,386, in the grid's via arrays
+     - 0
+   * - Static drop, VDD / VSS (estimate)
      - 1.49%
+     - 2.10% / 1.28%
    * - Power on the testbench workload (estimate)
      - 63.5 mW
+     - 63.7 mW
 
-The drop and the power are estimates, because the SRAM views are typical only. The
-stacked-via arrays of the grid break the rules M7.W.2, M8.S.1, M9.L.1, V6.S.1,
-V6.S.2, V6.S.3, V8.S.1 and V8.S.2 of the DRC deck. The grid connections that build
-these arrays need a cut pitch, and this is open.
+The drop and the power are estimates, because the SRAM views are typical only. In
+r06 the grid's stacked-via arrays broke the rules M7.W.2, M8.S.1, M9.L.1, V6.S.1 to 3
+and V8.S.1 to 2 of the DRC deck. The cut pitch, the cut count and the M8 strap
+position above cleared them from r07 on.
 
 Slice placement
 ---------------
@@ -998,8 +1008,8 @@ and SRAM reads between it and the input pins, and orders the bits of a column by
 of the pin that each comes from or drives. After routing and repair no scripted
 register may lie more than 2 um from its site, and the slice report gives the largest
 displacement. In the first placement run the script placed 3,274 registers, and the
-largest displacement after repair was 1.35 um. In the first routed run the largest
-displacement was 1.350 um, and no register exceeded the bound.
+largest displacement after repair was 1.35 um. In the routed runs r06 to r08 the
+largest displacement was 1.350 um, and no register exceeded the bound.
 
 Clock structure
 ===============
@@ -1051,9 +1061,21 @@ subtree at the slow corner. This takes about 540 buffers and also brings ``axi_c
 to the ``core_clk`` mean. Each SRAM clock is then delayed, in steps of 10 ps at the
 fast corner, until it leads the ``core_clk`` mean by 40 ps plus one step at the fast
 corner. It is kept no earlier than that, because the read data would otherwise need
-hold repair at the slow corner. A leaf net whose far registers see a slow edge at the
-slow corner has the half of its registers farther from its driver moved onto a second
-tree buffer.
+hold repair at the slow corner.
+
+The tree builder does not see the macros either. In the first routed run it left
+three leaf buffers across a macro column from their registers, and the router took
+those leaf nets round the macros on the lower layers, which gave 22 clock pins a slew
+of 115 ps at the typical corner. Once the tree is built, a scripted pass therefore
+groups the registers of every leaf net by the gap between macro columns that they sit
+in, and within a gap into clusters in which each register lies within 20 um of
+another. The leaf buffer moves to the centre of its largest cluster, and each other
+cluster gets a tree buffer of its own at its centre, fed from the same net as the
+leaf buffer. Only the upper tree levels, which drive a few buffer inputs, then cross a
+macro. After that, a leaf net whose far registers still see a slow edge at the slow
+corner has the half of its registers farther from its driver moved onto a second tree
+buffer, and the global-route stage reports every clock pin over 55 ps at the slow
+corner on the global routes.
 
 Timing repair may use SLVT cells from the clock tree on. Hold is repaired in the
 functional mode only, with ``scan_en`` at 0.
@@ -1085,7 +1107,7 @@ clocks plus the 8 ps uncertainty stays below that clock-to-output. For this reas
 ``axi_clk`` is balanced to the ``core_clk`` mean and not given a short local tree,
 which would leave hold to repair on every crossing bit.
 
-.. list-table:: Clock tree of the first routed run, in ps
+.. list-table:: Clock tree of the clean rebuild (r08), in ps
    :header-rows: 1
    :widths: 40 13 13 13 21
 
@@ -1095,56 +1117,61 @@ which would leave hold to repair on every crossing bit.
      - Fast (BC)
      - Rule
    * - ``core_clk`` mean insertion delay
-     - 386.2
-     - 292.0
-     - 238.4
+     - 384.4
+     - 289.8
+     - 236.5
      -
    * - ``core_clk`` spread over the registers
-     - 107.8
-     - 91.7
-     - 85.5
+     - 49.3
+     - 50.7
+     - 52.3
      -
    * - ``axi_clk`` mean insertion delay
-     - 391.9
-     - 289.3
-     - 229.6
+     - 395.3
+     - 291.7
+     - 231.4
      -
    * - ``axi_clk`` spread over the registers
-     - 14.3
-     - 10.3
-     - 7.4
+     - 12.3
+     - 9.2
+     - 7.1
      -
    * - ``axi_clk`` mean less ``core_clk`` mean
-     - +5.7
-     - -2.7
-     - -8.9
+     - +11.0
+     - +1.9
+     - -5.1
      - Met
    * - Largest distance of a port register from the ``core_clk`` mean
-     - 6.2
-     - 3.9
-     - 6.6
+     - 0.4
+     - 1.3
+     - 0.4
      - Met
    * - SRAM clock lead over the ``core_clk`` mean (estimate)
-     - 75 to 87
-     - 60 to 69
-     - 50 to 59
+     - 74.3 to 90.1
+     - 60.3 to 66.4
+     - 51.7 to 57.2
      - Met
    * - SRAM clock lead over the earliest ``core_clk`` register (estimate)
      -
      -
-     - 32.5 to 42.1
+     - 35.4 to 41.0
      -
    * - Largest clock-pin slew
-     - 118.5
-     - 114.9
-     - 114.6
-     - Not met
+     - 33.2
+     - 26.0
+     - 23.3
+     - Met
 
-The SRAM figures rest on the typical-only SRAM model and are estimates. Against the
-earliest register alone the SRAM clock leads by less than 40 ps, so that register, if
-it launches an SRAM input, needs up to 25.5 ps from its clock edge, which is still
-below its clock-to-output. The slew rule is open. 22 of the 5,655 register clock pins
-exceed it, all on three leaf nets that the splitting of slow leaf nets did not mend.
+The figures come from the project's clock report (``make clocks``), which measures the
+registers' clock pins; sign-off's own clock check gave 26.0 ps as the largest
+clock-pin slew at the typical corner and 22.2 ps as the largest distance of a
+``core_clk`` port register from the mean at the slow corner, against 40.7 ps. The SRAM
+figures rest on the typical-only SRAM model and are estimates. Against the earliest
+register alone the SRAM clock leads by less than 40 ps, so that register, if it
+launches an SRAM input, needs up to 22.6 ps from its clock edge, which is still below
+its clock-to-output. In r06 the largest clock-pin slew was 114.9 ps at the typical
+corner, at 22 pins on three leaf nets that ran round a macro; the leaf clustering
+above mended them.
 
 Timing budget
 =============
@@ -1281,44 +1308,57 @@ register.
 Routed timing
 -------------
 
-The first routed run was timed with parasitics extracted from the routed design and
-propagated clocks.
+The block is flat, so ``signoff`` times it as one netlist with its parasitics, and its
+timing is already the flat timing of the whole block; the project has no hierarchy
+script. The routed runs were timed with parasitics extracted from the routed design
+and propagated clocks.
 
-.. list-table:: First routed run
+.. list-table:: Routed timing at sign-off, in ps
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 20 20 20
 
    * - Figure
      - Corner
-     - Result
+     - r06 (no ECO)
+     - r08
    * - Setup WNS
      - Slow
-     - -21.4 ps at 14 endpoints
+     - -21.4 at 14 endpoints
+     - +3.4
    * - Setup TNS
      - Slow
-     - -166 ps
+     - -166
+     - 0
    * - Hold WNS
      - Slow
-     - +1.5 ps
+     - +1.5
+     - +6.6 (scan shift +2.9)
    * - Hold WNS
      - Typical
-     - -2.1 ps
+     - -2.1
+     - +6.7
    * - Hold WNS
      - Fast
-     - -6.5 ps at 27 endpoints
+     - -6.5 at 27 endpoints
+     - +3.6
    * - SLVT share of the cells
      -
      - 3.08%
+     - 3.19%
 
-The failing setup paths are in the stage 5 splitter trees, and the failing hold paths
-at the fast corner are scan-in paths. Setup at the slow corner and hold at the typical
-and fast corners are open. SLVT is allowed from the clock tree on, because setup after
-the tree reached 0 only with it and stood at -105 ps without it.
+SLVT is allowed from the clock tree on, because setup after the tree reached 0 only
+with it and stood at -105 ps without it.
 
-The ECO stage repairs timing on the routed database. Before its incremental detailed
-route, 7 resizes bring setup to +0.85 ps and 210 hold buffers bring hold to +5.0 ps.
-That detailed route breaks, because the global guides are rebuilt for every net, so
-the final views are written from the routed database without these repairs.
+The ECO stage repairs timing on the routed database, with the parasitics that the
+route stage extracts after writing its database. In r08 the routed database missed
+setup by 15.0 ps and hold by 10.6 ps. The ECO resized 5 cells for setup, with a 3 ps
+margin, inserted 203 hold buffers and buffered 5 output ports, and its incremental
+detailed route ended with no violation. In r06 the ECO's own extraction had rewritten
+the routed wires, so its detailed route broke and the final views came from the
+routed database without the repairs. The worst setup path at the slow corner runs
+through the stage 8 partial-product tree of the peaking channel, and the worst hold
+paths are the core-to-AXI read-data paths at the slow corner and a transmit-register
+pair at the fast corner.
 
 Size and memory depth
 =====================

@@ -79,3 +79,23 @@ area without taps and macros.
      - 0 router, 23,386 deck markers in the grid's via arrays
      - 52,947
      - 7,652 um2
+   * - r07
+     - 3f5abc0 (netlist equal to 6b275cd's)
+     - routed, ECO, GDS, views, full sign-off
+     - +0.3 ps
+     - 0
+     - +3.7 ps SS, +3.8 ps FF
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,106
+     - 7,672 um2
+   * - r08
+     - 3f5abc0, flow of 43b902d from a clean checkout
+     - routed, ECO, GDS, views, full sign-off
+     - +3.4 ps
+     - 0
+     - +6.6 ps SS, +3.6 ps FF (scan shift +2.9 ps SS)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,164
+     - 7,681 um2

@@ -7,7 +7,7 @@ envelope, and adapts the coefficients by LMS from the combined feedback of the
 observation receiver. The block is hardened as one flat ASAP7 macro, `ludlow_dpd`, at
 1228.8 MHz with six SRAM macros, and the transmitter chip places eight copies.
 
-![Routed layout](runs/r06_final.png)
+![Routed layout](runs/r08_final.png)
 
 The design is described in the *Ludlow-DPD specification*, its ports and registers in
 *Ludlow-DPD interface*, the chip team's view in *Ludlow-DPD integration notes*, the
@@ -16,48 +16,65 @@ protocol checks in *Ludlow-DPD protocol models* and the review findings in
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, protocol models, constraints
-and the whole flow to GDS exist, and the first full `signoff` run (r06) ended with
-SIGNOFF FAIL on setup and hold slack, clock-pin slew, one signal slew, DRC markers in
-the power grid's via arrays, and the missing figure record. With every miss listed
-with its figure and cause in `signoff/pending` and the figures recorded in
-`runs/signoff.csv`, the same run gives SIGNOFF OPEN. The ECO stage is written, but
-its detailed route breaks, so the final views come from the routed database.
+`make signoff` from a clean checkout of commit 43b902d (run r08) rebuilt every stage
+to GDS and the hand-off views, and every own script passed. `signoff` passed every
+check except the figure record, which still held the figures of r06. A second
+`signoff run` with `--record` on the same database renewed `runs/signoff.csv` and gave
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels and faults not
+applicable, and record not compared while it was written). `signoff/pending` is
+empty. The block counts as signed off once a `make signoff` from a clean checkout with
+this record gives SIGNOFF PASS; that run is not recorded yet.
+
+The RTL is frozen at commit 3f5abc0 (*Ludlow-DPD specification*, section RTL freeze):
+47,388 synthesized cells in 6,524.7 um² of cell area, 7,724.6 um² of macros, and a
+2:1 outline at 54.19% starting utilization, with a core of 232.200 x 116.100 um and a
+die of 240.840 x 120.420 um. A later RTL change needs a reason from a report, a review
+row or a failing test. The block is flat, so `signoff` times it as one netlist and
+its timing is already the flat timing of the block; there is no hierarchy script.
 
 ## Targets and results
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0 | -21.4 ps at 14 endpoints, TNS -166 ps (open) | r06 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +1.5 ps at SS, -6.5 ps at FF on scan-in and core-to-AXI paths (open) | r06 |
-| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met | constrained at the mean clock arrival; sdc and constrained pass; the ports are not among the failing paths | r06 |
-| Latency, both outputs | <= 17 cycles, equal | 12 and 12 | testbench workload run, r06 |
-| Forward throughput | 1 sample per cycle | 1.0 | testbench workload run, r06 |
-| Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 | testbench workload run, r06 |
-| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 52,947 placed cells after routing (M = 3 synthesizes 55,778) | r02, r06 |
-| SLVT share | <= 25% of cells | 3.08% | r06 |
-| Starting utilization | 54% | 54.19% | r03 floorplan |
-| Outline | 2:1, long west to east | core 232.200 x 116.100 um, die 240.840 x 120.420 um | r03 floorplan |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 (M1 pins and rails only), grid on M1, M2, M8, M9 | r06 |
-| Static IR drop | <= 3% per rail | 1.49% (estimate, typical-only SRAM views) | r06 |
-| Slice registers | <= 2 um from site after routing | 1.35 um, none over | r06 |
-| Clock-pin slew at TT | <= 60 ps | 114.9 ps at 22 of 5,655 pins (open) | r06 |
-| DRC | no marker beyond a stock block's | 23,386 markers in five rules, all in the grid's stacked vias (open) | r06 |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0 | +3.4 ps, TNS 0 | r08 sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.6 ps at SS, +3.6 ps at FF (func); +2.9 ps at SS (scan shift) | r08 sign-off |
+| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met | constrained at the mean clock arrival; sdc, constrained and slack pass; port registers within 22.2 ps of the core_clk mean (limit 40.7 ps) | r08 sign-off |
+| Latency, both outputs | <= 17 cycles, equal | 12 and 12 | testbench workload run, r08 |
+| Forward throughput | 1 sample per cycle | 1.0 | testbench workload run, r08 |
+| Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 | testbench workload run, r08 |
+| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 53,164 placed cells after the ECO (M = 3 synthesizes 55,778) | r02, r08 |
+| SLVT share | <= 25% of cells | 3.19% | r08, own check |
+| Starting utilization | 54% | 54.19% | r08 floorplan, own check |
+| Outline | 2:1, long west to east | core 232.200 x 116.100 um, die 240.840 x 120.420 um | r08 floorplan, own check |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 (M1 pins and rails only), grid on M1, M2, M8, M9 | r08 sign-off |
+| Static IR drop | <= 3% per rail | 2.10% VDD, 1.28% VSS (estimate, typical-only SRAM views) | r08 sign-off |
+| Slice registers | <= 2 um from site after routing | 1.350 um, none over | r08, own slice report |
+| Clock-pin slew at TT | <= 60 ps | 26.0 ps | r08 sign-off |
+| axi_clk to core_clk mean (R7) | within 30 ps at every corner | +11.0 / +1.9 / -5.1 ps at WC / TC / BC | r08, own clock report |
+| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 51.7 to 57.2 ps (estimate) | r08, own clock report |
+| DRC | no marker beyond a stock block's | 0 (52,765 markers in 20 rules that stock blocks break too) | r08 sign-off |
+| Scan shift, eight chains | every chain flushes | 793 x 7 and 104 flops flushed | r08, own script |
+| Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist | r08, own script |
 
-The r06 figures come from the RTL of commit 6b275cd, whose synthesized netlist is
-byte for byte that of commit 3f5abc0 (assertions added). The testbench figures hold
-at every commit since 73a395d.
+The figures come from the RTL of commit 3f5abc0, whose synthesized netlist is byte
+for byte that of commit 6b275cd, and from the flow of commit 43b902d, rebuilt from a
+clean checkout in r08. Power (63.7 mW on the workload), the drop and every path through
+an SRAM rest on the typical-only SRAM views and are estimates.
 
 ## Open work
 
-- Move the parasitic extraction from the ECO stage to the end of the route stage,
-  because extraction rewrites the routed wires that the ECO's incremental route
-  keeps (r06). Then handle the pins left without access (DRT-1231) and let the ECO
-  repair the 14 setup and 27 hold endpoints.
-- Split the three slow clock leaf nets on routed estimates and rebuild from the
-  clock tree.
-- Give the grid's stacked-via connects a cut pitch and rebuild from the floorplan.
-- LEF and Liberty views of the block have no target yet.
+- The margins are thin: setup +3.4 ps at SS, and hold +2.9 ps at SS in scan shift
+  and +3.6 ps at FF (r08).
+- Power, the static drop, the SRAM clock lead and every path through an SRAM rest on
+  the typical-only SRAM views and are estimates. Against the single earliest register
+  the SRAM clock leads by 35.4 to 41.0 ps at the fast corner, below the 40 ps that the
+  plan sets against the mean.
+- The Liberty views have not been compared with the block's flat timing, and their
+  arcs through the SRAMs are estimates.
+- Mutant 95 (the engine's `delta_issue` stuck at 1) survives: it changes only the
+  multipliers' power, no port shows it, and its proof did not finish.
+- Review rows I1 and I2 stand as specified behaviour at the interface, not as RTL
+  changes (*Ludlow-DPD design review*).
 
 ## Tools
 
@@ -75,6 +92,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make report image` | the flow through repair, with the timing summary and a picture |
 | `make cells` | synthesis at M = 2 and M = 3 |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every stage to GDS and the full `signoff` run |
+| `make views` | the hand-off views in `build/ludlow_dpd/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
+| `make signoff` | every stage to GDS, the views, the own scan shift, reset, SLVT, slice and clock scripts, and the full `signoff` run |
 
 `.ci/run` installs what it needs and runs `make ci`. Build products go to `build/`.
