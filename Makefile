@@ -24,7 +24,7 @@ SDC = constraints/func.sdc constraints/scan_shift.sdc constraints/environment.sd
 SIGNOFF = signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
 .PHONY: all synth floorplan slices place repair report image checks ci-flow ci early cells clean \
-  scan cts global_route route eco final gds clocks slices-final image-final layout views signoff \
+  scan cts global_route route eco final gds clocks slices-final image-final layout views views-check signoff \
   scan-shift reset-x slvt-final scan-shift-cut reset-x-lost-reset
 
 all: report image
@@ -153,6 +153,12 @@ reset-x-lost-reset: synth
 	@mkdir -p build/dft
 	tclsh tests/cases/lost_reset.tcl $(BUILD)/synth.v build/dft/lost_reset.v
 	! scripts/reset_x.sh build/dft/lost_reset.v
+
+# each Liberty view against the flat timing of the final database at its corner
+views-check: views
+	@status=0; \
+	for corner in SS TT FF; do scripts/views_check.sh $$corner || status=1; done; \
+	exit $$status
 
 # The own gate-level checks and the sign-off command all run, and the target fails at the end if any of them failed.
 signoff: layout views

@@ -179,8 +179,49 @@ database of the ECO stage.
 The Liberty models come from ``constraints/views.sdc``: the clocks, the functional
 case analysis and the on-chip variation of the block, but no driving cell, load,
 uncertainty or port budget. The chip's own timing applies those, and a driving cell
-in the block's constraints would be counted into every arc. The models' arcs through
-the SRAMs rest on their typical-only views and are estimates. The synthesized netlist
+in the block's constraints would be counted into every arc. The derates do not reach
+the arcs, which are nominal, so the chip's timing must apply its own on-chip
+variation to them. The models' arcs through the SRAMs rest on their typical-only views
+and are estimates.
+
+``make views-check`` (``scripts/views_check.sh``) times each model inside a one-instance
+top and the final database flat at the same corner, with the same clocks, a 10 ps input
+transition, a 4 fF load and port delays of 0, both without derates, and compares every
+port's setup and hold slack against a 10 ps tolerance; the four unread address
+inputs and the two constant response outputs are timed by neither side. In r08 it failed at all three
+corners:
+
+.. list-table:: Largest difference between a model and the flat timing, r08 database
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Setup slack
+     - Hold slack
+     - Slacks over 10 ps
+   * - SS
+     - 10.3 ps (``s_axi_wready``)
+     - 20.6 ps (``s_axi_arready``)
+     - 114 of 500
+   * - TT
+     - 11.0 ps (``scan_out[7]``)
+     - 13.6 ps (``scan_out[5]``)
+     - 105
+   * - FF
+     - 11.7 ps (``scan_out[7]``)
+     - 9.4 ps (``scan_out[5]``)
+     - 1
+
+The inputs' setup and hold arcs agree with the flat timing within 1.4 ps at every
+corner; every difference over the tolerance is at an output. Each output has a single
+clock-to-output arc, so the models give the earliest output change up to 20.6 ps late
+at SS, which is optimistic for hold at the chip's receiving registers. The latest
+output change comes out 2.5 to 11.7 ps early, which is optimistic for setup; the cause
+of that part was not found. Until the views agree, the chip team should time the
+paths from the block's outputs flat, with ``ludlow_dpd.v`` and ``ludlow_dpd.spef``,
+and use the models for the inputs and for planning. Run against the FF
+flat timing with the SS model, the kind of view that a session with several corners
+loaded writes, the check failed on 500 slacks. The synthesized netlist
 is ``build/ludlow_dpd/synth.v`` (``make synth``). ``make signoff`` rebuilds the
 layout and the views and runs the sign-off, and the README gives its verdict and what
 is open.

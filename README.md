@@ -69,8 +69,11 @@ an SRAM rest on the typical-only SRAM views and are estimates.
   the typical-only SRAM views and are estimates. Against the single earliest register
   the SRAM clock leads by 35.4 to 41.0 ps at the fast corner, below the 40 ps that the
   plan sets against the mean.
-- The Liberty views have not been compared with the block's flat timing, and their
-  arcs through the SRAMs are estimates.
+- `make views-check` fails at all three corners: the Liberty views' single
+  clock-to-output arcs put the earliest output change up to 20.6 ps late at SS
+  (optimistic for hold at the chip) and the latest up to 11.7 ps early; the inputs'
+  arcs agree within 1.4 ps (*Ludlow-DPD integration notes*, section Hand-off views).
+  The views' arcs through the SRAMs are estimates.
 - Mutant 95 (the engine's `delta_issue` stuck at 1) survives: it changes only the
   multipliers' power, no port shows it, and its proof did not finish.
 - Review rows I1 and I2 stand as specified behaviour at the interface, not as RTL
@@ -93,6 +96,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make cells` | synthesis at M = 2 and M = 3 |
 | `make model` | the Murphi models (outside CI) |
 | `make views` | the hand-off views in `build/ludlow_dpd/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
+| `make views-check` | each Liberty view against the flat timing of the final database at its corner (fails today, see Open work) |
 | `make signoff` | every stage to GDS, the views, the own scan shift, reset, SLVT, slice and clock scripts, and the full `signoff` run |
 
 `.ci/run` installs what it needs and runs `make ci`. Build products go to `build/`.
