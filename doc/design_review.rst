@@ -191,7 +191,7 @@ The revised plan was reviewed in the same way, and three more cases were found.
 Weaknesses of the implementation
 ================================
 
-The RTL and the testbench left three weaknesses, which are kept here in the same form.
+The RTL, the testbench and the layout runs left these weaknesses, which are kept here in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +235,18 @@ The RTL and the testbench left three weaknesses, which are kept here in the same
        specification states this as the condition for the single comparison.
      - Pipeline model, which compares with the previous read in the same way.
        Testbench run bins, against the reference model.
+   * - I4
+     - The Liberty views have one clock-to-output arc for each output. At SS they
+       give the earliest output change up to 20.6 ps late and the latest up to
+       11.7 ps early against the flat timing of the same database.
+     - medium
+     - None in the views yet. *Ludlow-DPD integration notes* tell the chip team to
+       time the paths from the block's outputs flat, with the netlist and SPEF views.
+     - ``make views-check``, which fails at SS, TT and FF on these outputs (r08).
+   * - I5
+     - The routed block meets setup at SS by 3.4 ps and hold by 2.9 ps (scan shift,
+       SS) and 3.6 ps (FF), so a change of extraction or of the SRAM views could
+       turn either into a miss.
+     - low
+     - None beyond the ECO's 3 ps setup and 5 ps hold margins.
+     - Sign-off run r08.
