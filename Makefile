@@ -25,7 +25,7 @@ SIGNOFF = signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
 .PHONY: all synth floorplan slices place repair report image checks ci-flow ci early cells clean \
   scan cts global_route route eco final gds clocks slices-final image-final layout views views-check signoff \
-  scan-shift reset-x slvt-final scan-shift-cut reset-x-lost-reset
+  scan-shift reset-x slvt-final scan-shift-cut reset-x-lost-reset clocks-late-sram
 
 all: report image
 
@@ -95,12 +95,16 @@ final: $(FINAL_FROM)
 gds: final
 	@$(RUN) gds "$(BUILD)/final.def flow/gds.py" "$(BUILD)/final.gds" $(PYTHON_EXE) flow/gds.py $(BUILD)
 
+# clock report at each corner; fails on the plan's rules that sign-off does not measure (axi_clk to core_clk mean,
+# SRAM clock lead at the fast corner)
 clocks: final
-	@for corner in WC TC BC; do \
+	@status=0; \
+	for corner in WC TC BC; do \
 	  CORNER=$$corner DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(OPENROAD) flow/checks/clocks.tcl \
-	    > $(BUILD)/final_clocks_$$corner.log 2>&1 || exit 1; \
-	done
-	@cat $(BUILD)/final_clocks_WC.txt $(BUILD)/final_clocks_TC.txt $(BUILD)/final_clocks_BC.txt
+	    > $(BUILD)/final_clocks_$$corner.log 2>&1 || status=1; \
+	  cat $(BUILD)/final_clocks_$$corner.txt || status=1; \
+	done; \
+	exit $$status
 
 # fails when a scripted register lies farther from its site than the bound
 slices-final: final
@@ -113,7 +117,7 @@ image-final: final
 	@$(RUN) image-final "$(BUILD)/final.odb flow/image.tcl flow/image_route.tcl" "$(BUILD)/final.png $(BUILD)/final_clock.png" \
 	  env DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/image_route.tcl
 
-layout: gds clocks slices-final image-final
+layout: gds image-final
 
 # hand-off views: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode
 VIEWS = $(BUILD)/views
@@ -143,11 +147,16 @@ reset-x: synth final
 slvt-final: final
 	DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/checks/slvt.tcl
 
-# both simulations must fail on these broken inputs
+# the own scan, reset and clock checks must fail on these broken inputs
 scan-shift-cut: scan
 	@mkdir -p build/dft
 	env DATABASE=$(BUILD)/scan.odb OUTPUT=build/dft/scan_cut.odb $(OPENROAD) tests/cases/scan_cut.tcl
 	! scripts/scan_shift.sh build/dft/scan_cut.odb $(BUILD)/scan_chains.txt
+
+clocks-late-sram: final
+	@mkdir -p build/dft
+	env DATABASE=$(BUILD)/final.odb OUTPUT=build/dft/late_sram_clock.odb $(OPENROAD) tests/cases/late_sram_clock.tcl
+	! env CORNER=BC DATABASE=build/dft/late_sram_clock.odb $(OPENROAD) flow/checks/clocks.tcl
 
 reset-x-lost-reset: synth
 	@mkdir -p build/dft
@@ -160,10 +169,11 @@ views-check: views
 	for corner in SS TT FF; do scripts/views_check.sh $$corner || status=1; done; \
 	exit $$status
 
-# The own gate-level checks and the sign-off command all run, and the target fails at the end if any of them failed.
+# The own checks (clock rules, slice report, scan shift, four-state reset, SLVT share) and the sign-off command all
+# run, and the target fails at the end if any of them failed.
 signoff: layout views
 	@status=0; \
-	for check in scan-shift reset-x slvt-final; do \
+	for check in clocks slices-final scan-shift reset-x slvt-final; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \

@@ -1163,7 +1163,10 @@ which would leave hold to repair on every crossing bit.
      - Met
 
 The figures come from the project's clock report (``make clocks``), which measures the
-registers' clock pins; sign-off's own clock check gave 26.0 ps as the largest
+registers' clock pins and fails when the ``axi_clk`` mean is more than 30 ps from the
+``core_clk`` mean at any corner, or when an SRAM clock leads the ``core_clk`` mean by
+less than 40 ps at the fast corner, the two rules that sign-off does not measure for
+this structure; sign-off's own clock check gave 26.0 ps as the largest
 clock-pin slew at the typical corner and 22.2 ps as the largest distance of a
 ``core_clk`` port register from the mean at the slow corner, against 40.7 ps. The SRAM
 figures rest on the typical-only SRAM model and are estimates. Against the earliest

@@ -99,3 +99,13 @@ area without taps and macros.
      - 0 router, 0 deck markers beyond a stock block's
      - 53,164
      - 7,681 um2
+   * - r09
+     - 3f5abc0, commit 056bcfd from a clean checkout
+     - routed, ECO, GDS, views, full sign-off: SIGNOFF PASS
+     - +3.4 ps
+     - 0
+     - +6.6 ps SS, +3.6 ps FF (scan shift +2.9 ps SS)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,164
+     - 7,681 um2

@@ -63,6 +63,7 @@ line "clocks of [file tail $database] at $corner (ps)"
 line [format "%-9s %9s %7s %7s %7s %7s %7s" clock registers mean min max spread ports]
 set means [dict create]
 set sram_lines {}
+set macro_leads {}
 dict for {clock pins} $latencies {
   set values {}
   set srams {}
@@ -88,19 +89,45 @@ dict for {clock pins} $latencies {
   line [format "%-9s %9d %7.1f %7.1f %7.1f %7.1f %7.1f" $clock [llength $values] $mean [tcl::mathfunc::min {*}$values] \
     [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $worst]
   foreach entry $srams {
+    if {$clock eq "core_clk"} {
+      lappend macro_leads [lindex $entry 0] [expr {$mean - [lindex $entry 1]}]
+    }
     lappend sram_lines [format "  %-36s %7.1f, %6.1f ahead of the mean, %6.1f ahead of the earliest register" \
       [lindex $entry 0] [lindex $entry 1] [expr {$mean - [lindex $entry 1]}] \
       [expr {[tcl::mathfunc::min {*}$values] - [lindex $entry 1]}]]
   }
 }
 line "ports: largest distance of a port register from its clock's mean, limit $port_register_window_ps for core_clk"
-if {[dict exists $means core_clk] && [dict exists $means axi_clk]} {
-  line [format "axi_clk mean minus core_clk mean %.1f, limit %.1f" \
-    [expr {[dict get $means axi_clk] - [dict get $means core_clk]}] $clock_match_ps]
+
+# The two rules of the plan that sign-off does not measure for this structure fail the script: the axi_clk mean
+# within the match of the core_clk mean at every corner, and each SRAM clock pin ahead of the core_clk mean by the
+# lead at the fast corner. Port skew and clock-pin slew are sign-off's, and are only reported here.
+set failures {}
+if {![dict exists $means core_clk] || ![dict exists $means axi_clk]} {
+  lappend failures "a clock has no register"
+} else {
+  set difference [expr {[dict get $means axi_clk] - [dict get $means core_clk]}]
+  line [format "axi_clk mean minus core_clk mean %.1f, limit %.1f" $difference $clock_match_ps]
+  if {abs($difference) > $clock_match_ps} {
+    lappend failures [format "axi_clk mean %.1f ps from the core_clk mean" $difference]
+  }
 }
 line "SRAM clock pins, limit $sram_lead_ps ahead at the fast corner"
 foreach text $sram_lines {
   line $text
+}
+if {[llength $sram_lines] != [llength $macro_leads] / 2} {
+  lappend failures "SRAM clock pins not all on core_clk"
+}
+if {$corner eq "BC"} {
+  if {[llength $macro_leads] / 2 != 6} {
+    lappend failures "[expr {[llength $macro_leads] / 2}] SRAM clock pins found, 6 expected"
+  }
+  foreach {name lead} $macro_leads {
+    if {$lead < $sram_lead_ps} {
+      lappend failures [format "%s leads the core_clk mean by %.1f ps" $name $lead]
+    }
+  }
 }
 
 # slew at every clock pin of a register, gate or macro
@@ -114,4 +141,13 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 line [format "largest clock pin slew %.1f at %s" $worst $worst_pin]
+foreach failure $failures {
+  line "clocks FAILED: $failure"
+}
+if {![llength $failures]} {
+  line "clocks rules met at $corner"
+}
 close $report
+if {[llength $failures]} {
+  exit 1
+}

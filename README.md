@@ -16,14 +16,21 @@ protocol checks in *Ludlow-DPD protocol models* and the review findings in
 
 ## Status
 
-`make signoff` from a clean checkout of commit 43b902d (run r08) rebuilt every stage
-to GDS and the hand-off views, and every own script passed. `signoff` passed every
-check except the figure record, which still held the figures of r06. A second
-`signoff run` with `--record` on the same database renewed `runs/signoff.csv` and gave
-**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels and faults not
-applicable, and record not compared while it was written). `signoff/pending` is
-empty. The block counts as signed off once a `make signoff` from a clean checkout with
-this record gives SIGNOFF PASS; that run is not recorded yet.
+The block is **signed off**. `make signoff` from a clean checkout of commit 056bcfd
+(run r09) rebuilt every stage to GDS, the ECO and the hand-off views, passed every own
+script (scan shift, four-state reset on the synthesized and final netlists, SLVT
+share, slice report) and wrote the clock report, and `signoff run` ended with
+**SIGNOFF PASS**:
+29 checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to
+judge. `signoff/pending` is empty. r09 repeated r08 exactly, whose record in `runs/`
+gives the figures. The later commits add `make views-check` and documents, and leave
+every stage of the flow as it was. Since r09 the clock report also fails on the two
+clock rules that `signoff` does not measure here (the `axi_clk` mean within 30 ps of
+the `core_clk` mean at every corner, and the SRAM clocks at least 40 ps ahead of the
+`core_clk` mean at the fast corner), and `make signoff` runs it with the other own
+scripts; on r09's database it passed at WC, TC and BC, and it failed on a copy with one
+SRAM clock moved onto a register leaf (`make clocks-late-sram`). One own check outside
+`make signoff` fails: `make views-check` (see Open work).
 
 The RTL is frozen at commit 3f5abc0 (*Ludlow-DPD specification*, section RTL freeze):
 47,388 synthesized cells in 6,524.7 um² of cell area, 7,724.6 um² of macros, and a
@@ -36,9 +43,9 @@ its timing is already the flat timing of the block; there is no hierarchy script
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0 | +3.4 ps, TNS 0 | r08 sign-off |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.6 ps at SS, +3.6 ps at FF (func); +2.9 ps at SS (scan shift) | r08 sign-off |
-| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met | constrained at the mean clock arrival; sdc, constrained and slack pass; port registers within 22.2 ps of the core_clk mean (limit 40.7 ps) | r08 sign-off |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0 | +3.4 ps, TNS 0 | r08, r09 sign-off |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +6.6 ps at SS, +3.6 ps at FF (func); +2.9 ps at SS (scan shift) | r08, r09 sign-off |
+| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met | constrained at the mean clock arrival; sdc, constrained and slack pass; port registers within 22.2 ps of the core_clk mean (limit 40.7 ps) | r08, r09 sign-off |
 | Latency, both outputs | <= 17 cycles, equal | 12 and 12 | testbench workload run, r08 |
 | Forward throughput | 1 sample per cycle | 1.0 | testbench workload run, r08 |
 | Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 | testbench workload run, r08 |
@@ -46,19 +53,19 @@ its timing is already the flat timing of the block; there is no hierarchy script
 | SLVT share | <= 25% of cells | 3.19% | r08, own check |
 | Starting utilization | 54% | 54.19% | r08 floorplan, own check |
 | Outline | 2:1, long west to east | core 232.200 x 116.100 um, die 240.840 x 120.420 um | r08 floorplan, own check |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 (M1 pins and rails only), grid on M1, M2, M8, M9 | r08 sign-off |
-| Static IR drop | <= 3% per rail | 2.10% VDD, 1.28% VSS (estimate, typical-only SRAM views) | r08 sign-off |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7 (M1 pins and rails only), grid on M1, M2, M8, M9 | r08, r09 sign-off |
+| Static IR drop | <= 3% per rail | 2.10% VDD, 1.28% VSS (estimate, typical-only SRAM views) | r08, r09 sign-off |
 | Slice registers | <= 2 um from site after routing | 1.350 um, none over | r08, own slice report |
-| Clock-pin slew at TT | <= 60 ps | 26.0 ps | r08 sign-off |
+| Clock-pin slew at TT | <= 60 ps | 26.0 ps | r08, r09 sign-off |
 | axi_clk to core_clk mean (R7) | within 30 ps at every corner | +11.0 / +1.9 / -5.1 ps at WC / TC / BC | r08, own clock report |
 | SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 51.7 to 57.2 ps (estimate) | r08, own clock report |
-| DRC | no marker beyond a stock block's | 0 (52,765 markers in 20 rules that stock blocks break too) | r08 sign-off |
+| DRC | no marker beyond a stock block's | 0 (52,765 markers in 20 rules that stock blocks break too) | r08, r09 sign-off |
 | Scan shift, eight chains | every chain flushes | 793 x 7 and 104 flops flushed | r08, own script |
 | Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist | r08, own script |
 
 The figures come from the RTL of commit 3f5abc0, whose synthesized netlist is byte
 for byte that of commit 6b275cd, and from the flow of commit 43b902d, rebuilt from a
-clean checkout in r08. Power (63.7 mW on the workload), the drop and every path through
+clean checkout in r08 and again, with the same result, in r09. Power (63.7 mW on the workload), the drop and every path through
 an SRAM rest on the typical-only SRAM views and are estimates.
 
 ## Open work
