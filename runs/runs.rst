@@ -109,3 +109,19 @@ area without taps and macros.
      - 0 router, 0 deck markers beyond a stock block's
      - 53,164
      - 7,681 um2
+   * - r10
+     - 3f5abc0, commit b1cdb02 from a clean checkout
+     - routed, ECO, GDS, views, own scripts with the clock rules, full sign-off: SIGNOFF PASS
+     - +3.4 ps
+     - 0
+     - +6.6 ps SS, +3.6 ps FF (scan shift +2.9 ps SS)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,164
+     - 7,681 um2
+
+r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
+clock report with its rules and the slice report beside the other own scripts. Every
+own script passed (clock rules met at WC, TC and BC, no slice register over 2 um), the
+final netlist was byte for byte r09's, and ``signoff`` ended with SIGNOFF PASS (29
+passed; frozen, antenna, rebuilt, levels and faults not applicable).

@@ -29,8 +29,10 @@ clock rules that `signoff` does not measure here (the `axi_clk` mean within 30 p
 the `core_clk` mean at every corner, and the SRAM clocks at least 40 ps ahead of the
 `core_clk` mean at the fast corner), and `make signoff` runs it with the other own
 scripts; on r09's database it passed at WC, TC and BC, and it failed on a copy with one
-SRAM clock moved onto a register leaf (`make clocks-late-sram`). One own check outside
-`make signoff` fails: `make views-check` (see Open work).
+SRAM clock moved onto a register leaf (`make clocks-late-sram`). A third clean-checkout
+`make signoff`, of commit b1cdb02 with that recipe (r10), passed every own script,
+the clock rules included, and ended with SIGNOFF PASS with the same figures. One own
+check outside `make signoff` fails: `make views-check` (see Open work).
 
 The RTL is frozen at commit 3f5abc0 (*Ludlow-DPD specification*, section RTL freeze):
 47,388 synthesized cells in 6,524.7 um² of cell area, 7,724.6 um² of macros, and a
