@@ -251,6 +251,13 @@ The real or imaginary part of a branch product has 27 bits. The delayed partial 
 have 27 bits at M = 2 and 28 bits at M = 3, and the tap sum has 29 bits. All these sums
 are exact, and the rounding at stage 11 is the only one.
 
+A g12 value lies between -2048 and 2047 and a drive component between -8192 and 8191,
+so each product term is at most 2^24 in magnitude and each product part at most 2^25.
+At M = 2 the tap sum adds three products and stays within ±3 × 2^25, so its bits 28
+and 27 are always equal. Every gain at -2048 with both drive components at -8192 gives
+an imaginary part of exactly 3 × 2^25. At M = 3 the sum of four products can reach
+2^27, and bit 27 then differs from the sign bit.
+
 Memories
 ========
 

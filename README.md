@@ -107,9 +107,14 @@ on the typical-only SRAM views and are estimates.
   operand registers load only when a delta is issued) catches it in a simulation of
   its own, but `signoff`'s design check refuses a bench that reaches inside the
   design, so the assertion is not in the bench.
-- In the mutant draw of the CI run at this commit, mutant 14 (bit 19 of `kept` in the
-  carrier's tap-sum rounding, stuck at 0 in the saturation test) also survives; the
-  mutants stay at their bars, and no test for it was written yet.
+- Mutant 14 of the mutant draw (bit 19 of `kept` stuck at 0 in the OR of `fits`, in
+  the rounding of the carrier's imaginary tap sum) cannot be caught at M = 2, because
+  no input reaches it. Bit 19 of `kept` is bit 27 of the tap sum, which at M = 2
+  always equals the sign bit, bit 20 of `kept` (*Ludlow-DPD specification*, section
+  Tap sum), so the OR gives the same result with the bit stuck. `signoff`'s analysis
+  of where the change spreads ends close to its time limit, so the mutant is set
+  aside in some runs of this commit and survives in others. The mutants stay at
+  their bars either way.
 - Static drop: in r10 the worst VDD point is the clock buffer `clkbuf_regs_0_`, a
   `BUFx12f` that draws 35 times the median cell's power, 2.75 um from the nearest M9
   strap on a 18 nm M2 rail. Within 10 um of it the power density is half the block's
