@@ -643,7 +643,9 @@ Hand-off views
 ==============
 
 ``make views`` writes every view into ``build/ludlow_dpd/views/`` from the final database
-of the ECO stage.
+of the ECO stage. The abstract and the three Liberty models are also committed under
+``views/`` (``make views-commit`` copies them there), and sign-off compares the committed
+files with the ones just built. The netlist, SPEF, GDS and SDC are build products only.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +659,7 @@ of the ECO stage.
        layout in the kit and stay empty cells.
    * - ``ludlow_dpd.lef``
      - Abstract with the signal pins on M4 and M5, the ``VDD`` and ``VSS`` pins on the
-       M9 straps, and M1 to M9 obstructed over the whole block
+       M9 straps, and M1 to M8 obstructed over the whole block
    * - ``ludlow_dpd_SS.lib``, ``ludlow_dpd_TT.lib``, ``ludlow_dpd_FF.lib``
      - Liberty timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C), each written in a session that holds its corner alone
@@ -668,6 +670,32 @@ of the ECO stage.
    * - ``ludlow_dpd_func.sdc``, ``ludlow_dpd_scan_shift.sdc``
      - The constraints of each mode as the timer holds them, with the register clock
        pins that the port budgets count from written out
+
+OpenROAD's abstract writer obstructs M9 over the whole block, the supply pins included,
+which would leave the chip's grid no legal way onto them. M9 holds nothing but the supply
+pins, so ``flow/views.tcl`` removes that obstruction. M8 carries the block's own grid
+straps and the landing pads of the stacked vias under every M9 strap, so the chip must
+not route M8 over the block.
+
+The Liberty models are timed from ``constraints/views.sdc``: the clocks and the
+functional case analysis, with no driving cell, load, uncertainty, port budget or
+derate. A driving cell in the block's constraints would be counted into every arc. The
+arcs are nominal, so the chip's timing applies its own on-chip variation to them.
+
+Each output has two clock-to-output arcs from its clock pin for each edge, one with the
+latest arrival and one with the earliest, so the chip's timer takes the first for setup
+and the second for hold. Both are tables over the transition at the clock pin (5 to
+80 ps) and the output load (1 to 64 fF), read from the block's own timing at the port
+with the extracted port wire in the path. The output pins therefore carry no
+capacitance of their own. Each input has setup and hold checks against its clock pin,
+as tables over the clock and data transitions, taken from the input's slack against a
+port delay of 0. OpenROAD's model writer gives one arc with the latest arrival only,
+scaled with load by the driving cell's table alone, which in r10 put the earliest output
+change up to 20.6 ps late and the latest up to 11.7 ps early, so its model is used only
+for the pin list and the clock and power attributes. ``make views-check`` times every
+port of each model against the block's flat timing at the same corner and fails when a
+setup or hold slack differs by more than 10 ps. Arcs through the SRAMs rest on their
+typical-only views and are estimates.
 
 The slice report is ``build/ludlow_dpd/final_displacement.txt`` and the run records are
 in ``runs/``. The synthesized netlist is ``build/ludlow_dpd/synth.v`` (``make synth``).
