@@ -808,8 +808,9 @@ Clock gating
 ============
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``dpd_clock_gate`` wrapper, with
-their test enable on ``scan_en``, and the block has 77 of them at M = 2. The stage 0
-data registers and all valid bits are clocked without a gate, so that the pins go
+their test enable on ``scan_en``, and the block has 77 of them at M = 2. The clock
+tree stage sizes them up and clones them for their registers (section Clock
+structure). The stage 0 data registers and all valid bits are clocked without a gate, so that the pins go
 straight into flops and each valid bit sees its reset. The other forward register
 groups are gated by the valid bit of the sample that they load. The engine, capture,
 table staging and AXI registers are gated by their load enables.
@@ -1097,27 +1098,46 @@ and tap one row above, with its tap over the slave.
        ``axi_clk``
    * - Tree
      - ``BUFx12f_ASAP7_75t_L``
-     - Below the taps and the clock gates
+     - Below the taps
+   * - Clock gate
+     - ``ICGx5_ASAP7_75t_L``
+     - At the centre of its registers, at most 16 of them
    * - Delay
      - ``BUFx4f_ASAP7_75t_L``
-     - At the top of a subtree, or ahead of an SRAM clock pin
+     - At the top of a subtree, ahead of a clock gate, or ahead of an SRAM clock pin
 
 The roots, spine buffers and taps are placed as FIRM before the tree is built, because
 the tree builder otherwise moves each tap about 40 um down into its leaves. The tree
-builder makes the leaves below the five tap nets, the ``axi_clk`` tap net and the
-outputs of all 77 clock gates. The SRAM clock pins are kept off these nets, since the
-tree builder would give them a tree of their own. Each SRAM clock pin is driven by its
-own buffer, fed from the spine buffer on its side.
+builder makes the leaves below the five tap nets and the ``axi_clk`` tap net, and the
+clock gates are sinks of those trees. The SRAM clock pins are kept off these nets, since
+the tree builder would give them a tree of their own. Each SRAM clock pin is driven by
+its own buffer, fed from the spine buffer on its side.
+
+A clock gate drives its registers straight, with no tree below it. In r10 the tree
+builder built a tree of two to four levels below each gate, and the gates of the
+splitter and the engine, whose clock pins the taps' trees reach last, came out with
+subtree means near 427 ps at the slow corner, where the registers straight below the
+taps needed 270 ps. Every other subtree was padded to the latest, and all of that
+latency lies on clock paths that part at the root, so that the 5% on-chip variation
+took about 40 ps from the worst setup path. The tree stage therefore splits the
+registers of each gate by the gap between macro columns, and then halves the longer
+side of each group's spread until no part holds more than 16 registers. The gate drives
+its largest part from the part's centre, and a clone on the same enable and test enable
+drives each other part. Gates and clones are ``ICGx5_ASAP7_75t_L``, and a ``core_clk``
+gate's clock pin moves to the tap of its part's gap. At M = 2 this gives 486 gates. With
+parts of 24 registers, the gates' output edges reached 68.8 ps at the slow corner on the
+global routes, against 33.9 ps for the worst clock pin in r10.
 
 The tree builder does not balance the subtrees of the taps and clock gates against
-each other, and it leaves their mean insertion delays between 135 and 391 ps at the
+each other, and it leaves their mean insertion delays between 138 and 313 ps at the
 slow corner. A scripted pass therefore adds delay buffers, in steps of 16 ps, at the
 top of every subtree of either clock until its mean reaches that of the latest
-subtree at the slow corner. This takes about 540 buffers and also brings ``axi_clk``
-to the ``core_clk`` mean. Each SRAM clock is then delayed, in steps of 10 ps at the
-fast corner, until it leads the ``core_clk`` mean by 40 ps plus one step at the fast
-corner. It is kept no earlier than that, because the read data would otherwise need
-hold repair at the slow corner.
+subtree at the slow corner. A gate's delay buffers stand ahead of its clock pin, since
+a delay buffer at its output would drive all of its registers. This takes about 1,350
+buffers and also brings ``axi_clk`` to the ``core_clk`` mean. Each SRAM clock is then
+delayed, in steps of 10 ps at the fast corner, until it leads the ``core_clk`` mean by
+40 ps plus one step at the fast corner. It is kept no earlier than that, because the
+read data would otherwise need hold repair at the slow corner.
 
 The tree builder does not see the macros either. In the first routed run it left
 three leaf buffers across a macro column from their registers, and the router took
@@ -1140,7 +1160,8 @@ its estimate by -29 to +6 ps. The ECO stage therefore balances the subtrees once
 on the extracted routes, before it repairs timing. Each subtree whose mean lies more
 than half a step from the ``core_clk`` mean at the slow corner gets delay buffers at its
 top, or loses delay buffers from its top, until it lies within half a step. The pass
-runs once, since the extraction does not cover the new wires.
+runs in the first of the ECO's two rounds only, so that the second round repairs on an
+extraction that covers every clock wire.
 
 Timing repair may use SLVT cells from the clock tree on. Hold is repaired in the
 functional mode only, with ``scan_en`` at 0.
@@ -1422,8 +1443,30 @@ slow corner in the functional mode, and hold at least 6 ps at the slow and fast 
 in both modes. On this kit the chip's flat timing has read hold inside a block 4 to
 6 ps worse than the block's own run (sign-off tool help, section closing, asap7 at
 20,000 cells and more), and the chip places eight instances of the block. The ECO
-stage repairs to 12 ps of setup and 8 ps of hold on its own extraction, because
-sign-off read up to 2 ps below the ECO's figures in r08.
+stage repairs to 12 ps of setup and 8 ps of hold, because sign-off read up to 2 ps below
+the ECO's figures in r08.
+
+The global-route stage repairs setup with a margin of 10 ps, since the detailed routes
+cost 8.6 ps of setup against the global routes in r10. After its repair it routes every
+net again, because an incremental route after the first repair left overflow in r11,
+and the new routes differ from those that the repair timed: in r12 one register output
+detoured to 24.5 fF, and setup fell from 0 to -72.7 ps. A second repair therefore works
+on those routes, and only the nets that it changes are routed again.
+
+The ECO stage works in two rounds. Each repairs a routed database with its own
+extraction and routes the changes incrementally, round 1 from the route stage and round
+2 from round 1. Round 1 times its new and moved cells on estimated wires, and in a trial
+on r10's routed database sign-off read setup 6.6 ps and hold 2.2 ps below the ECO's own
+figures (+12.0 and +8.0 ps). The scripted registers keep their size in the ECO, because
+its legalization holds them at their sites among locked cells, and in r12 24 upsized
+ones overlapped their neighbours. Round 1 also puts a buffer between an input port and
+any gate that it feeds (``axi_rst_n`` since the reset change), and between an output
+port and any load inside.
+
+In functional mode ``scan_in[7]`` is timed from the ``axi_clk`` mean, and in scan shift
+from the mean of both clocks, which lies near the ``core_clk`` mean. The hold repairs
+after global routing and in the ECO therefore time it from the earlier of the two means
+at each corner.
 
 The ECO stage repairs timing on the routed database, with the parasitics that the
 route stage extracts after writing its database. In r08 the routed database missed

@@ -14,11 +14,15 @@ set clock_wire_layer M5
 set clock_cluster_size 30
 set clock_cluster_diameter 30
 set clock_leaf_link_um 20.0
+set clock_gate_cell ICGx5_ASAP7_75t_L
+set clock_gate_cluster_size 16
 set clock_match_ps 30.0
 set sram_lead_ps 40.0
 set port_register_window_ps 40.7
 set clock_pin_slew_ps 55.0
 set hold_margin_ps 5.0
+# detailed routes cost 8.6 ps of setup against the global routes in r10
+set route_setup_margin_ps 10.0
 # The ECO repairs on the route stage's extraction with margins that leave the specification's design margins at
 # sign-off (setup 10 ps, hold 6 ps) plus the 2 ps by which sign-off read below the ECO's own timing in r08.
 set eco_setup_margin_ps 12.0

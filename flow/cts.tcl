@@ -129,13 +129,108 @@ foreach iterm $axi_sinks {
   $iterm connect $axi_tap
 }
 
-# leaves below the taps and below every clock gate
-set leaf_nets [concat [dict values $taps] [list $axi_tap]]
+# Each clock gate drives its registers straight, at most a gate cluster of them from its own clone. A tree below a gate
+# put its registers up to 160 ps after those below the taps (r10), and the balance then padded every subtree to them.
+proc halve {entries size} {
+  if {[llength $entries] <= $size} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $size] [halve [lrange $sorted $half end] $size]]
+}
+
+proc gap_of {x} {
+  global tap_x
+  set best 0
+  for {set i 1} {$i < [llength $tap_x]} {incr i} {
+    if {abs($x - [lindex $tap_x $i]) < abs($x - [lindex $tap_x $best])} {
+      set best $i
+    }
+  }
+  return $best
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set tap_nets [lmap region $region_names {[dict get $taps $region] getName}]
+set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_nets [[$inst findITerm GCLK] getNet]
+    lappend gates $inst
   }
 }
+set gate_clones 0
+foreach inst $gates {
+  set output [[$inst findITerm GCLK] getNet]
+  set entries {}
+  set nested 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [string match ICG* [[$load getMaster] getName]]} {
+      set nested 1
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend entries [list $x $y $iterm]
+  }
+  if {$nested || ![llength $entries]} {
+    error "cts: clock gate [$inst getName] drives a macro or another gate"
+  }
+  set groups [dict create]
+  foreach entry $entries {
+    dict lappend groups [gap_of [um [lindex $entry 0]]] $entry
+  }
+  set parts {}
+  dict for {gap members} $groups {
+    foreach part [halve $members $clock_gate_cluster_size] {
+      lappend parts [list $gap $part]
+    }
+  }
+  set parts [lsort -command {apply {{a b} {expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}}}} $parts]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set on_tap [expr {[$clock_net getName] in $tap_nets}]
+  set first 1
+  foreach entry $parts {
+    lassign $entry gap part
+    set x [expr {int([tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / [llength $part])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part])}]
+    if {$first} {
+      set first 0
+      set gate $inst
+      $gate swapMaster $gate_master
+    } else {
+      set gate [odb::dbInst_create $block $gate_master [$inst getName]_clone_[incr gate_clones]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block [$output getName]_part_$gate_clones]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach load $part {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $net
+      }
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    if {$on_tap} {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [dict get $taps [lindex $region_names $gap]]
+    }
+  }
+}
+puts "clock gates: [llength $gates] gates sized to $clock_gate_cell, $gate_clones clones added"
+
+# leaves below the taps
+set leaf_nets [concat [dict values $taps] [list $axi_tap]]
 
 # The spine stays where it was placed, since the tree builder would move each tap to the middle of its leaves.
 legalize
@@ -279,14 +374,17 @@ proc driver_of {net} {
   return ""
 }
 
-# The subtree of a register: the load pin, on the output net of its tap or clock gate, that leads down to it.
-# Registers straight on that net form one subtree.
+# The subtree of a register: its clock gate, whose delay buffers go ahead of the clock pin, since at the output one
+# would drive all of the gate's registers; else the load pin on its tap's net that leads down to it.
 proc subtree_of {iterm} {
   set load $iterm
   while {1} {
     set driver [driver_of [$load getNet]]
     set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match *_clk_tap* [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [list [$inst getName] gate]
+    }
+    if {[string match *_clk_tap* [$inst getName]]} {
       if {$load eq $iterm} {
         return [list [[$load getNet] getName] direct]
       }
@@ -328,6 +426,8 @@ proc subtree_latencies {corner} {
       set key [subtree_of $iterm]
       if {[lindex $key 1] eq "direct"} {
         dict lappend found $key $iterm
+      } elseif {[lindex $key 1] eq "gate"} {
+        dict set found $key [[$block findInst [lindex $key 0]] findITerm CLK]
       } elseif {![dict exists $found $key]} {
         dict set found $key [[$block findInst [lindex $key 1]] findITerm A]
       }
