@@ -80,7 +80,7 @@ route: global_route
 	  $(OPENROAD) flow/route.tcl
 
 eco: route
-	@$(RUN) eco "$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/slices.txt flow/eco.sh flow/eco.tcl flow/eco_route.tcl \
+	@$(RUN) eco "$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/slices.txt flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl \
 	  $(SDC) $(BACKEND)" "$(BUILD)/eco.odb" flow/eco.sh $(THREADS)
 
 # The final views come from the ECO's database; FINAL_FROM=route takes the routed one without the ECO.

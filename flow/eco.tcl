@@ -2,12 +2,15 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/backend.tcl
 set_thread_count $threads
-open_corners $build_dir/route.odb 1
+# Round 2 repairs round 1's routes on their own extraction, since round 1 times its new cells on estimated wires.
+set eco_round $::env(ECO_ROUND)
+set eco_input [dict get {1 route 2 eco_round1} $eco_round]
+open_corners $build_dir/$eco_input.odb 1
 set block [ord::get_db_block]
 
-# parasitics of the routed database at both corners, extracted at the end of the route stage
+# parasitics of the routed database at both corners
 foreach corner [dict keys $corners] {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$eco_input.spef
 }
 read_sdc constraints/func.sdc
 report_worst_slack -max -digits 1
@@ -57,7 +60,41 @@ foreach bterm [$block getBTerms] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $port_buffers output ports buffered"
+puts "eco: round $eco_round, $port_buffers output ports buffered"
+
+# An input port that feeds a gate gets a buffer ahead of the gates, at the first of them.
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(SDF|DFF|ICG|BUF)} [$master getName]]} {
+      lappend gates $iterm
+    }
+  }
+  if {![llength $gates]} {
+    continue
+  }
+  set box [[lindex $gates 0] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] input_buffer_[incr input_buffers]]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set inside [odb::dbNet_create $block input_net_$input_buffers]
+  foreach iterm $gates {
+    $iterm disconnect
+    $iterm connect $inside
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inside
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: round $eco_round, $input_buffers input ports buffered"
 
 # The tree was balanced on placement estimates of its wires, and the routed subtree means at the slow corner came out
 # 37 ps apart where the tree stage had left them 18 ps apart (r10). Each subtree of a tap or clock gate is therefore
@@ -72,11 +109,25 @@ proc driver_of {net} {
   return ""
 }
 
+# The top of a gated subtree is the first delay buffer ahead of the gate's clock pin, or that pin.
 proc subtree_top {iterm} {
   set load $iterm
   while {1} {
     set inst [[driver_of [$load getNet]] getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] || [string match *_clk_tap* [$inst getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set top [$inst findITerm CLK]
+      while {1} {
+        set driver [[driver_of [$top getNet]] getInst]
+        if {![string match clock_delay_* [$driver getName]] && ![string match clock_balance_* [$driver getName]]} {
+          return $top
+        }
+        if {[llength [lmap pin [[$top getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]] != 1} {
+          return $top
+        }
+        set top [$driver findITerm A]
+      }
+    }
+    if {[string match *_clk_tap* [$inst getName]]} {
       return $load
     }
     set load [$inst findITerm A]
@@ -110,6 +161,11 @@ dict for {clock pins} [::clock_arrival::latencies] {
   }
 }
 set target [expr {$core_sum / $core_count}]
+# round 2 leaves the tree alone, since nothing after it extracts the new clock wires
+if {$eco_round != 1} {
+  set subtrees {}
+  set direct {}
+}
 set rewired {}
 set added 0
 set removed 0
@@ -120,7 +176,7 @@ dict for {top latencies} $subtrees {
   set net [$top getNet]
   set box [$top getBBox]
   for {set i 0} {$i < $steps} {incr i} {
-    set name clock_balance_[incr delay_count]
+    set name clock_balance_${eco_round}_[incr delay_count]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
@@ -154,7 +210,7 @@ dict for {top latencies} $subtrees {
     incr removed
   }
 }
-# registers straight on the net of a tap or clock gate get their delay buffers as one group
+# registers straight on the net of a tap get their delay buffers as one group
 dict for {name loads} $direct {
   set latencies [dict get $direct_latencies $name]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
@@ -162,7 +218,7 @@ dict for {name loads} $direct {
   set net [[lindex $loads 0] getNet]
   set box [[lindex $loads 0] getBBox]
   for {set i 0} {$i < $steps} {incr i} {
-    set name clock_balance_[incr delay_count]
+    set name clock_balance_${eco_round}_[incr delay_count]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
@@ -181,11 +237,36 @@ dict for {name loads} $direct {
     }
   }
 }
-puts [format "eco: clock subtrees balanced to the core_clk mean of %.1f ps at %s, %d delay buffers added, %d removed" \
+puts [format "eco: round $eco_round, clock subtrees balanced to the core_clk mean of %.1f ps at %s, %d delay buffers added, %d removed" \
   $target $slow_corner $added $removed]
+
+# Scripted registers keep their size: legalization holds them at their sites among locked cells, so an upsized one
+# overlapped its neighbours (r12, 24 overlaps).
+set file [open $build_dir/slices.txt]
+set held 0
+foreach line [split [read $file] \n] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 6 && [string is integer [lindex $fields 0]]} {
+    set inst [$block findInst [lindex $fields 5]]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+}
+close $file
+puts "eco: round $eco_round, $held scripted registers kept at their size"
 
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+
+# scan_in[7] counts from the axi_clk mean here but from the mean of both clocks in scan shift: hold takes the earlier
+set scan_offset 0.0
+foreach corner [dict keys $corners] {
+  set scan_offset [expr {min($scan_offset, [mean_clock_arrival core_clk $corner] - [mean_clock_arrival axi_clk $corner])}]
+}
+set scan_reference [lindex [array get ::clock_arrival::chosen axi_clk,*] 1]
+set_input_delay -min $scan_offset -clock axi_clk -reference_pin $scan_reference [get_ports {scan_in[7]}]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_pin_swap -skip_buffer_removal
 
 report_worst_slack -max -digits 1
@@ -209,7 +290,7 @@ legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $changed] cells added or resized"
+puts "eco: round $eco_round, [llength $changed] cells added or resized"
 
 # wires of every net on a new or resized cell, and of every clock net that the balance rewired
 foreach net $rewired {

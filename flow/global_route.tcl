@@ -16,13 +16,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 legalize
 
 # The incremental route after repair ended with overflow in r11 (GRT-0116) where the full route before it had none,
 # so every net is routed again. That takes well under a minute here.
 global_route -congestion_iterations $route_iterations -congestion_report_file $build_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The full route moves nets that the repair timed (r12: setup from 0 to -72.7 ps), so its routes are repaired again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin_ps -repair_tns 100
+
+# scan_in[7] counts from the axi_clk mean here but from the mean of both clocks in scan shift: hold takes the earlier
+set scan_offset 0.0
+foreach corner [dict keys $corners] {
+  set scan_offset [expr {min($scan_offset, [mean_clock_arrival core_clk $corner] - [mean_clock_arrival axi_clk $corner])}]
+}
+set scan_reference [lindex [array get ::clock_arrival::chosen axi_clk,*] 1]
+set_input_delay -min $scan_offset -clock axi_clk -reference_pin $scan_reference [get_ports {scan_in[7]}]
+repair_timing -hold -hold_margin $hold_margin_ps
+legalize
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_final.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
