@@ -12,14 +12,19 @@ if {$pin < 0 || $setup < 0 || ($next >= 0 && $setup > $next)} {
   exit 1
 }
 
-# the rise and fall constraints that follow
+# the rise and fall constraint tables that follow, one quoted row a line
 set changed 0
-for {set index $setup} {$changed < 2 && $index < [llength $lines]} {incr index} {
+for {set index [expr {$setup + 1}]} {$index < [llength $lines]} {incr index} {
   set line [lindex $lines $index]
-  if {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+  if {[string match {*timing()*} $line] || [string match {*pin(*} $line]} {
+    break
+  }
+  if {[string match {*values(*} $line]} {
+    incr changed
+  }
+  if {[regexp {^(\s*(?:values\()?")([-0-9.,]*)(".*)$} $line -> head numbers tail]} {
     set later [lmap value [split $numbers ,] {format %.5f [expr {$value + 100.0}]}]
     lset lines $index $head[join $later ,]$tail
-    incr changed
   }
 }
 if {$changed != 2} {
