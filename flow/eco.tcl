@@ -62,7 +62,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: round $eco_round, $port_buffers output ports buffered"
 
-# An input port that feeds a gate gets a buffer ahead of the gates, at the first of them.
+# Every load of an input port other than a buffer moves behind a new buffer, at the first such load.
 set input_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -72,7 +72,7 @@ foreach bterm [$block getBTerms] {
   set gates {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(SDF|DFF|ICG|BUF)} [$master getName]]} {
+    if {[$iterm isInputSignal] && ![$master isBlock] && ![string match BUF* [$master getName]]} {
       lappend gates $iterm
     }
   }
@@ -257,7 +257,10 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco: round $eco_round, $held scripted registers kept at their size"
 
+# scan_en is held at 0 here, which hides the edges on its nets, and the tree stage hung the gates' clones on them.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 
 # scan_in[7] counts from the axi_clk mean here but from the mean of both clocks in scan shift: hold takes the earlier
