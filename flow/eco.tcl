@@ -240,23 +240,6 @@ dict for {name loads} $direct {
 puts [format "eco: round $eco_round, clock subtrees balanced to the core_clk mean of %.1f ps at %s, %d delay buffers added, %d removed" \
   $target $slow_corner $added $removed]
 
-# Scripted registers keep their size: legalization holds them at their sites among locked cells, so an upsized one
-# overlapped its neighbours (r12, 24 overlaps).
-set file [open $build_dir/slices.txt]
-set held 0
-foreach line [split [read $file] \n] {
-  set fields [regexp -all -inline {\S+} $line]
-  if {[llength $fields] == 6 && [string is integer [lindex $fields 0]]} {
-    set inst [$block findInst [lindex $fields 5]]
-    if {$inst ne "NULL"} {
-      $inst setDoNotTouch 1
-      incr held
-    }
-  }
-}
-close $file
-puts "eco: round $eco_round, $held scripted registers kept at their size"
-
 # scan_en is held at 0 here, which hides the edges on its nets, and the tree stage hung the gates' clones on them.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
@@ -271,6 +254,32 @@ foreach corner [dict keys $corners] {
 set scan_reference [lindex [array get ::clock_arrival::chosen axi_clk,*] 1]
 set_input_delay -min $scan_offset -clock axi_clk -reference_pin $scan_reference [get_ports {scan_in[7]}]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_pin_swap -skip_buffer_removal
+
+# A scripted register that repair sized up goes back to its own size, in the new threshold voltage: legalization
+# holds it at its site among locked cells, and in r12 24 upsized ones overlapped their neighbours. A don't-touch on
+# them instead stopped hold repair (RSZ-3009).
+set file [open $build_dir/slices.txt]
+set restored 0
+foreach line [split [read $file] \n] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 6 || ![string is integer [lindex $fields 0]]} {
+    continue
+  }
+  set inst [$block findInst [lindex $fields 5]]
+  if {$inst eq "NULL" || ![dict exists $masters [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set before [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+  if {[$master getWidth] != [$before getWidth]} {
+    regexp {_ASAP7_75t_\w+$} [$master getName] threshold
+    regsub {_ASAP7_75t_\w+$} [$before getName] $threshold name
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    incr restored
+  }
+}
+close $file
+puts "eco: round $eco_round, $restored scripted registers back at their own size"
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
