@@ -255,41 +255,46 @@ set scan_reference [lindex [array get ::clock_arrival::chosen axi_clk,*] 1]
 set_input_delay -min $scan_offset -clock axi_clk -reference_pin $scan_reference [get_ports {scan_in[7]}]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_pin_swap -skip_buffer_removal
 
-# A scripted register that repair sized up goes back to its own size, in the new threshold voltage: legalization
-# holds it at its site among locked cells, and in r12 24 upsized ones overlapped their neighbours. A don't-touch on
-# them instead stopped hold repair (RSZ-3009).
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Unchanged cells are locked around detailed placement, so that only new and resized cells move. Legalization holds
+# a scripted register at its site, so the cells within 3 um of one that grew stay free to make room: locked, they
+# overlapped 24 upsized registers in r12.
 set file [open $build_dir/slices.txt]
-set restored 0
+set grown {}
 foreach line [split [read $file] \n] {
   set fields [regexp -all -inline {\S+} $line]
   if {[llength $fields] != 6 || ![string is integer [lindex $fields 0]]} {
     continue
   }
   set inst [$block findInst [lindex $fields 5]]
-  if {$inst eq "NULL" || ![dict exists $masters [$inst getName]]} {
-    continue
-  }
-  set master [$inst getMaster]
-  set before [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
-  if {[$master getWidth] != [$before getWidth]} {
-    regexp {_ASAP7_75t_\w+$} [$master getName] threshold
-    regsub {_ASAP7_75t_\w+$} [$before getName] $threshold name
-    $inst swapMaster [[ord::get_db] findMaster $name]
-    incr restored
+  if {$inst ne "NULL" && [dict exists $masters [$inst getName]] &&
+      [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters [$inst getName]]] getWidth]} {
+    set box [$inst getBBox]
+    set room [ord::microns_to_dbu 3.0]
+    lappend grown [list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] [expr {[$box xMax] + $room}] \
+      [expr {[$box yMax] + $room}]]
   }
 }
 close $file
-puts "eco: round $eco_round, $restored scripted registers back at their own size"
-
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Unchanged cells are locked around detailed placement, so that only new and resized cells move.
+proc near_grown {inst} {
+  global grown
+  set box [$inst getBBox]
+  foreach area $grown {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      ![near_grown $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
