@@ -1457,11 +1457,14 @@ The ECO stage works in two rounds. Each repairs a routed database with its own
 extraction and routes the changes incrementally, round 1 from the route stage and round
 2 from round 1. Round 1 times its new and moved cells on estimated wires, and in a trial
 on r10's routed database sign-off read setup 6.6 ps and hold 2.2 ps below the ECO's own
-figures (+12.0 and +8.0 ps). The scripted registers keep their size in the ECO, because
-its legalization holds them at their sites among locked cells, and in r12 24 upsized
-ones overlapped their neighbours. Round 1 also puts a buffer between an input port and
-any gate that it feeds (``axi_rst_n`` since the reset change), and between an output
-port and any load inside.
+figures (+12.0 and +8.0 ps). The ECO's legalization locks every unchanged cell and
+holds the scripted registers at their sites, so in r12 24 upsized scripted registers
+overlapped their locked neighbours. The cells within 3 um of a scripted register that
+grew are therefore left free to move. Round 1 also puts a buffer between every input
+port and each of its loads that is not a buffer (``axi_rst_n`` since the reset change),
+and between an output port and any load inside. The ECO repairs slew with ``scan_en``
+free, since the gates' clones joined the ``scan_en`` nets after the placement stage's
+repair and left test-enable pins at up to 531 ps in r14, against the 320 ps limit.
 
 In functional mode ``scan_in[7]`` is timed from the ``axi_clk`` mean, and in scan shift
 from the mean of both clocks, which lies near the ``core_clk`` mean. The hold repairs
