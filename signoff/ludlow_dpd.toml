@@ -8,6 +8,14 @@ synth = "build/ludlow_dpd/synth.v"
 odb = "build/ludlow_dpd/final.odb"
 gds = "build/ludlow_dpd/final.gds"
 
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/ludlow_dpd/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/ludlow_dpd/views/*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
