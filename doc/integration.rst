@@ -12,10 +12,13 @@ between the two drives at the combiner comes from the paths outside the block. T
 design is given in *Ludlow-DPD specification* and the behaviour at the ports in
 *Ludlow-DPD interface*.
 
-Every measured figure in these notes comes from run r10, the clean-checkout
-``make signoff`` that ended with SIGNOFF PASS, and each table names the file it was taken
-from. Power, the static drop and every figure of a path through an SRAM rest on the
-typical-only SRAM views and are estimates.
+Every measured figure in these notes comes from run r16, the clean-checkout
+``make signoff`` of commit a7727ec, and each table names the file it was taken from. Its
+sign-off failed only the record check, because the power and the number of timed
+endpoints had moved from the committed figures; the record was then renewed on the
+same build, and release 1.0 comes from it (see the README). Power, the static drop and
+every figure of a path through an SRAM rest on the typical-only SRAM views and are
+estimates.
 
 Placement
 =========
@@ -24,7 +27,7 @@ Outline and orientation
 -----------------------
 
 The abstract ``ludlow_dpd.lef`` is a ``CLASS BLOCK`` rectangle of 240.840 by 120.420 um,
-long west to east. In r10 it holds 53,164 placed cells and six SRAM macros, which stand on
+long west to east. In r16 it holds 52,724 placed cells and six SRAM macros, which stand on
 the south core edge. Samples enter on the west edge and the drives leave on the east
 edge, so a copy is normally placed with its west edge towards the crest-factor reduction
 block that feeds it and its east edge towards the interpolators.
@@ -37,7 +40,7 @@ north edge. The six SRAMs and their logic are mirrored with the rest of the bloc
 a mirrored copy every macro still faces the logic that uses it. The abstract has no
 ``SYMMETRY`` statement.
 
-.. list-table:: Orientations against the r10 abstract and final DEF
+.. list-table:: Orientations against the r16 abstract and final DEF
    :header-rows: 1
    :widths: 28 36 36
 
@@ -58,8 +61,8 @@ a mirrored copy every macro still faces the logic that uses it. The abstract has
      - 430 rows, N at the bottom and FS at the top, with VSS rails at both core edges
      - The same pattern after mirroring
 
-These properties were read from the r10 LEF and DEF. No mirrored copy has been placed,
-routed, extracted, timed or checked for DRC. The r10 DRC ran on the R0 block only, on 65
+These properties were read from the r16 LEF and DEF. No mirrored copy has been placed,
+routed, extracted, timed or checked for DRC. The r16 DRC ran on the R0 block only, on 65
 of its 325 windows, and the connection of a chip grid to the straps has not been tried.
 
 Pins
@@ -69,7 +72,7 @@ Every signal pin is 24 nm wide and reaches 0.5 um into the outline. The pins of 
 in bit order. On the west and east edges each stream runs north to south as its valid bit,
 I from bit 15 down, then Q from bit 15 down.
 
-.. list-table:: Signal pins in the r10 abstract (``views/ludlow_dpd.lef``), centres in um
+.. list-table:: Signal pins in the r16 abstract (``views/ludlow_dpd.lef``), centres in um
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -100,16 +103,17 @@ I from bit 15 down, then Q from bit 15 down.
 Keep-outs
 ---------
 
-The abstract obstructs every metal layer from M1 to M9 and the LVT and SLVT implant
-layers over the whole outline. Only Pad, the layer above M9, is not obstructed. The chip
-therefore places no cell inside a copy and routes nothing across it on any layer up to
-M9. The block's content lies inside its core, whose edges stand 4.32 um inside the west
-and east edges of the outline and 2.16 um inside the north and south edges. Only the
-pins, their wires and the ends of the M9 straps reach into that margin, so the block
-needs no further halo. No chip halo has been tried. Copies cannot abut, because every
-edge carries pins. A channel of chip rows between two copies, or between a copy and
-another macro, must be at least 14 um wide, since a narrower row gets no tap cell, which
-is the same rule that the block's floorplan keeps between its SRAMs.
+The abstract obstructs every metal layer from M1 to M8 and the LVT and SLVT implant
+layers over the whole outline. M9 and Pad are not obstructed, and on M9 the abstract holds
+only the supply straps. The chip therefore places no cell inside a copy and routes nothing
+across it on any layer up to M8. The block's content lies inside its core, whose edges
+stand 4.32 um inside the west and east edges of the outline and 2.16 um inside the north
+and south edges. Only the pins, their wires and the ends of the M9 straps reach into
+that margin, so the block needs no further halo. No chip halo has been tried. Copies
+cannot abut, because every edge carries pins. A channel of chip rows between two copies,
+or between a copy and another macro, must be at least 14 um wide, since a narrower row
+gets no tap cell, which is the same rule that the block's floorplan keeps between its
+SRAMs.
 
 Supply pins
 -----------
@@ -117,7 +121,7 @@ Supply pins
 The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. Its supply
 pins are its M9 straps, which alternate 5.4 um apart across the whole block.
 
-.. list-table:: Supply pins in the r10 abstract (``views/ludlow_dpd.lef``), in um
+.. list-table:: Supply pins in the r16 abstract (``views/ludlow_dpd.lef``), in um
    :header-rows: 1
    :widths: 10 10 10 10 10 28 22
 
@@ -147,12 +151,12 @@ The chip's grid must meet the block on these straps. The block's drop analysis h
 point of every strap at the supply, so the chip must deliver its share of the drop limit
 (see Power) at every point along each strap and not only near its ends. Pad is free above
 the straps, so the chip can drop V9 cuts onto each strap from a Pad-layer grid that
-crosses the block. A chip M9 strap cannot join a block strap end-on within the abstract,
-because M9 is obstructed in the 2.1 um between each strap end and the outline.
+crosses the block. Because M9 is not obstructed, a chip M9 strap can also meet a block
+strap end-on in the 2.1 um between the strap end and the outline.
 
 Inside the block, M8 carries narrow horizontal straps, 0.08 um wide, one of each net
 every 10.8 um (centred on y = 5.265 um for ``VDD`` and 10.935 um for ``VSS``, and every
-10.8 um above), and M9 carries the pins. Both layers hold only the power grid, and in r10
+10.8 um above), and M9 carries the pins. Both layers hold only the power grid, and in r16
 no signal wire runs on M8, M9 or Pad.
 
 Power
@@ -164,24 +168,24 @@ typical only. The SRAM line holds the macros' own Liberty power (20.9 mW) and, o
 it, the 3 mW for each 256x128 macro and 2 mW for the 256x64 macro (17.0 mW) that the
 specification's drop limit takes.
 
-.. list-table:: Power of one copy on the workload at TT, r10 sign-off (``signoff/ludlow_dpd/power``), estimate
+.. list-table:: Power of one copy on the workload at TT, r16 sign-off (``signoff/ludlow_dpd/power``), estimate
    :header-rows: 1
    :widths: 60 40
 
    * - Part
      - mW
    * - Clock tree
-     - 5.6
+     - 9.0
    * - Registers
-     - 6.7
+     - 6.6
    * - Logic
-     - 13.5
+     - 13.4
    * - SRAMs
      - 37.9
-   * - Total, leakage of 0.87 mW included
-     - 63.7
+   * - Total, leakage of 0.86 mW included
+     - 66.9
 
-Eight copies draw 509.9 mW (estimate), about 91 mA for each copy at 0.70 V.
+Eight copies draw 535.0 mW (estimate), about 96 mA for each copy at 0.70 V.
 
 The specification's static drop limit is 3% of the supply on each rail, 21.0 mV at
 0.70 V. In a hierarchy the limit is shared out between the levels, because their drops
@@ -190,7 +194,7 @@ ideal supplies on all 21 ``VDD`` and 22 ``VSS`` straps. The chip's share is ther
 drop from the chip's supply to the worst point of a strap, and it includes the straps' own
 resistance along their length (sign-off takes M9 at 0.401 ohm per square).
 
-.. list-table:: Static drop, r10 sign-off (``signoff/ludlow_dpd/ir``), estimate
+.. list-table:: Static drop, r16 sign-off (``signoff/ludlow_dpd/ir``), estimate
    :header-rows: 1
    :widths: 10 20 34 36
 
@@ -199,13 +203,13 @@ resistance along their length (sign-off takes M9 at 0.401 ohm per square).
      - Worst point
      - Left for the chip's grid
    * - ``VDD``
-     - 14.7 mV (2.10%)
-     - ``clkbuf_regs_0_`` at (123.174, 69.930) um
-     - 6.3 mV (0.90%)
+     - 11.3 mV (1.61%)
+     - ``u_forward.u_splitter.cell_242`` at (123.039, 74.790) um
+     - 9.7 mV (1.39%)
    * - ``VSS``
-     - 8.96 mV (1.28%)
-     - ``core_clk_sram_u_peaking_bank0`` at (182.628, 85.860) um
-     - 12.0 mV (1.72%)
+     - 8.17 mV (1.17%)
+     - ``u_forward.u_peaking.g_product[2].g_part[1].u_tree.u_tree.cell_627`` at (182.169, 78.300) um
+     - 12.8 mV (1.83%)
 
 Clocks
 ======
@@ -220,7 +224,7 @@ pins carry the same 10 ns test clock, with the same alignment.
 Inside the block each clock has its own spine, and the ``axi_clk`` tree is balanced to the
 mean insertion delay of ``core_clk``. WC, TC and BC are the SS, TT and FF corners.
 
-.. list-table:: Insertion delay from the clock pin to the registers, r10 (``final_clocks_WC.txt``, ``_TC``, ``_BC``), in ps
+.. list-table:: Insertion delay from the clock pin to the registers, r16 (``final_clocks_WC.txt``, ``_TC``, ``_BC``), in ps
    :header-rows: 1
    :widths: 14 10 12 12 12 12 14
 
@@ -233,50 +237,50 @@ mean insertion delay of ``core_clk``. WC, TC and BC are the SS, TT and FF corner
      - Spread
    * - ``core_clk``
      - WC
-     - 5551
-     - 384.4
-     - 359.8
-     - 409.1
-     - 49.3
+     - 5550
+     - 300.1
+     - 279.3
+     - 322.6
+     - 43.3
    * - ``core_clk``
      - TC
-     - 5551
-     - 289.8
-     - 270.3
-     - 320.9
-     - 50.7
+     - 5550
+     - 228.1
+     - 211.4
+     - 247.2
+     - 35.8
    * - ``core_clk``
      - BC
-     - 5551
-     - 236.5
-     - 220.2
-     - 272.5
-     - 52.3
+     - 5550
+     - 187.5
+     - 172.7
+     - 206.0
+     - 33.2
    * - ``axi_clk``
      - WC
-     - 104
-     - 395.3
-     - 388.9
-     - 401.1
-     - 12.3
+     - 105
+     - 302.3
+     - 293.1
+     - 308.3
+     - 15.1
    * - ``axi_clk``
      - TC
-     - 104
-     - 291.7
-     - 286.9
-     - 296.0
-     - 9.2
+     - 105
+     - 223.8
+     - 216.5
+     - 227.9
+     - 11.4
    * - ``axi_clk``
      - BC
-     - 104
-     - 231.4
-     - 227.7
-     - 234.8
-     - 7.1
+     - 105
+     - 178.1
+     - 172.3
+     - 181.5
+     - 9.2
 
-The ``axi_clk`` mean lies +11.0, +1.9 and -5.1 ps from the ``core_clk`` mean at WC, TC and
+The ``axi_clk`` mean lies +2.3, -4.3 and -9.4 ps from the ``core_clk`` mean at WC, TC and
 BC. The Liberty views carry each clock's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (278.4 and 410.3 ps for the rising edge of ``core_clk`` in the r10
+``max_clock_tree_path`` (188.8 and 318.7 ps for the rising edge of ``core_clk`` in the r16
 SS view). These are not the mean, and the chip must balance to the mean in the table.
 
 Balancing the copies
@@ -293,7 +297,7 @@ below. A copy reached early or late moves all its port registers by that amount 
 its neighbours, and the specification and the sign-off clock check keep every port
 register within 40.7 ps (5% of the period) of the arrival that the budgets refer to.
 
-.. list-table:: Budget for the arrival at each copy's ``core_clk`` pin, from the r10 sign-off clock check, in ps
+.. list-table:: Budget for the arrival at each copy's ``core_clk`` pin, from the r16 sign-off clock check, in ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -302,20 +306,20 @@ register within 40.7 ps (5% of the period) of the arrival that the budgets refer
      - TT
      - FF
    * - Largest distance of a ``core_clk`` port register from the mean
-     - 22.2
-     - 18.0
-     - 14.9
+     - 19.7
+     - 16.9
+     - 15.5
    * - Budget for the pin arrival (40.7 less the distance)
-     - ±18.5
-     - ±22.7
-     - ±25.8
+     - ±21.0
+     - ±23.8
+     - ±25.2
 
-The same rule gives ``axi_clk`` 81.4 ps, of which r10 uses 6.4 ps at SS, but the phase
+The same rule gives ``axi_clk`` 81.4 ps, of which r16 uses 9.2 ps at SS, but the phase
 between the two clocks of one copy is tighter. Skew between the two clock pins of a copy
 comes off the crossing paths one for one. An ``axi_clk`` that arrives late takes it from
 the core-to-AXI hold, and one that arrives early from the AXI-to-core hold.
 
-.. list-table:: Hold slack of the paths between the clocks, r10 sign-off, functional mode, in ps
+.. list-table:: Hold slack of the paths between the clocks, r16 sign-off, functional mode, in ps
    :header-rows: 1
    :widths: 40 30 30
 
@@ -323,14 +327,14 @@ the core-to-AXI hold, and one that arrives early from the AXI-to-core hold.
      - SS
      - FF
    * - ``core_clk`` to ``axi_clk``
-     - +6.6
-     - +10.2
+     - +28.9
+     - +20.8
    * - ``axi_clk`` to ``core_clk``
-     - +79.2
-     - +23.6
+     - +56.4
+     - +7.7
 
-With the 6 ps of hold that the block targets for the chip's flat timing (see Timing), r10
-allows ``axi_clk`` at each copy's pins from 17.6 ps earlier to 0.6 ps later than
+With the 6 ps of hold that the block targets for the chip's flat timing (see Timing), r16
+allows ``axi_clk`` at each copy's pins from 1.7 ps earlier to 14.8 ps later than
 ``core_clk``. The chip should take both clocks of a copy from one point of its tree,
 with matched branches and the divider's delay balanced out.
 
@@ -438,7 +442,7 @@ and the hold uncertainty 8 ps, with 5% derates on cells and nets and 10% on the 
 The budgets and the time left inside the block are derived in *Ludlow-DPD
 specification*, section Port budgets.
 
-.. list-table:: Port budgets, and the r10 sign-off slack at the ports (``signoff/ludlow_dpd/timing``), in ps
+.. list-table:: Port budgets, and the r16 sign-off slack at the ports (``signoff/ludlow_dpd/timing``), in ps
    :header-rows: 1
    :widths: 30 12 14 22 22
 
@@ -450,48 +454,48 @@ specification*, section Port budgets.
    * - ``tx_*``
      - ``core_clk``
      - 285
-     - +292.3 (``tx_valid``)
-     - +16.1 (``tx_i[2]``)
+     - +308.3 (``tx_q[13]``)
+     - +13.4 (``tx_i[7]``)
    * - ``fb_*``
      - ``core_clk``
      - 410
-     - +164.7 (``fb_i[10]``)
-     - +16.7 (``fb_q[0]``)
+     - +182.4 (``fb_q[1]``)
+     - +11.1 (``fb_q[3]``)
    * - ``carrier_*``, ``peaking_*``
      - ``core_clk``
      - 325
-     - +291.3 (``carrier_q[11]``)
-     - +33.2 (``peaking_q[8]``)
+     - +291.5 (``carrier_q[11]``)
+     - +34.2 (``carrier_valid``)
    * - ``s_axi_*`` inputs
      - ``axi_clk``
      - 900
-     - +456.1 (``s_axi_wdata[7]``)
-     - +6.8 (``s_axi_rready``)
+     - +493.6 (``s_axi_awaddr[11]``)
+     - +8.1 (``s_axi_wdata[29]``)
    * - ``s_axi_*`` outputs
      - ``axi_clk``
      - 900
-     - +490.8 (``s_axi_arready``)
-     - +34.2 (``s_axi_rdata[19]``)
+     - +495.9 (``s_axi_rdata[0]``)
+     - +29.9 (``s_axi_rdata[23]``)
    * - ``core_rst_n``
      - ``core_clk``
      - 406.9
-     - +193.2
-     - +5.6
+     - +171.2
+     - +18.5
    * - ``axi_rst_n``
      - ``axi_clk``
      - 813.8
-     - +575.9
-     - +9.1
+     - +585.6
+     - +17.9
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``core_clk``
      - 162.8
-     - +392.8, +443.2
-     - +8.3, +39.0
+     - +422.5, +434.2
+     - +10.1, +43.1
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``axi_clk``
      - 325.5
-     - +1062.0, +1000.6
-     - +15.0, +126.8
+     - +973.3, +988.7
+     - +76.6, +138.6
 
 The scan ports have a fifth of their chain's clock period outside in functional mode,
 and the scan shift mode is given under Scan.
@@ -524,54 +528,67 @@ asap7 at 20,000 cells and more), and each of the eight copies must meet the chip
 timing. The block therefore targets a setup slack of at least +10 ps at SS and a hold
 slack of at least +6 ps at SS and FF, in both modes.
 
-.. list-table:: Margins against r10 sign-off (``signoff/ludlow_dpd/report.json``), in ps
+.. list-table:: Margins against r16 sign-off (``signoff/ludlow_dpd/report.json``), in ps
    :header-rows: 1
    :widths: 34 14 22 30
 
    * - Check
      - Target
-     - r10
+     - r16
      - Worst path
    * - Setup, ``func``, SS
      - +10
-     - +3.4, short
-     - ``u_forward.peaking_gains[69]`` to a stage 8 register of the peaking channel
+     - +12.1, met
+     - ``stage4_digits_a[16]`` to ``stage5_sum[12]`` in
+       ``u_forward.u_splitter.g_drive[0].g_part[1]``
    * - Hold, ``func``, SS
      - +6
-     - +6.6, met
-     - ``u_registers.response_data[20]`` to ``u_axi.s_axi_rdata[20]``
+     - +18.8, met
+     - ``u_engine.window.carrier_history[0][43]`` to the scan input of
+       ``u_engine.carrier_delta.delta[1]``
+   * - Hold, ``func``, TT
+     - None
+     - +11.2
+     - ``u_engine.peaking_delta.delta[20]`` to the scan input of
+       ``u_engine.window.input_sample[28]``
    * - Hold, ``func``, FF
      - +6
-     - +3.6, short
-     - ``u_forward.g_stage[6].tx_value[4]`` to ``g_stage[7].tx_value[4]``
+     - +6.6, met
+     - ``u_engine.window.input_sample[5]`` to the scan input of
+       ``u_engine.schedule.sample_valid[9]``
    * - Hold, ``scan_shift``, SS
      - +6
-     - +2.9, short
-     - ``scan_in[7]`` to ``u_axi.s_axi_rdata[6]``
+     - +18.8, met
+     - As in ``func`` at SS
+   * - Hold, ``scan_shift``, TT
+     - None
+     - +11.2
+     - As in ``func`` at TT
    * - Hold, ``scan_shift``, FF
      - +6
-     - +3.6, short
+     - +6.6, met
      - As in ``func`` at FF
 
-r10 meets only the functional hold target at SS. Read 4 to 6 ps worse, its hold of
-+3.6 ps at FF and +2.9 ps in scan shift can show as misses inside a copy in the chip's
-flat timing.
+r16 meets every target in both modes. Its tightest figure is the hold of +6.6 ps at FF,
+which is the same path in both modes. Read 4 to 6 ps worse, it would stand at +0.6 to
++2.6 ps inside a copy in the chip's flat timing.
 
 Scan
 ====
 
 The block has full scan in eight chains, each with its own ``scan_in`` and ``scan_out``
 pin on the south edge. Chains 0 to 6 hold the ``core_clk`` flops in seven bands from west
-to east, and chain 7 holds the AXI slave and its reset tree alone. No chain crosses
-between the clock trees. ``scan_en`` = 1 selects scan shift and opens every clock gate.
-It must be held at 0 in functional mode, where the constraints hold it by case analysis
-and hold is repaired with it at 0.
+to east, and chain 7 holds the ``axi_clk`` flops alone: the AXI slave, its reset tree and
+the second flop of the core reset. No chain crosses between the clock trees.
+``scan_en`` = 1 selects scan shift and opens every clock gate. It must be held at 0 in
+functional mode, where the constraints hold it by case analysis and hold is repaired
+with it at 0.
 
 The ASAP7 scan flop (``SDFH``) has only the inverted output QN, so a bit is inverted once
 for every flop it passes. Each chain ends on a flop with a synchronous reset, so
 ``scan_out`` is known after a functional reset.
 
-.. list-table:: Chains in r10 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
+.. list-table:: Chains in r16 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
    :header-rows: 1
    :widths: 10 14 10 22 22 22
 
@@ -619,14 +636,14 @@ for every flop it passes. Each chain ends on a flop with a synchronous reset, so
      - 143.196
    * - 6
      - ``core_clk``
-     - 793
-     - Inverted
+     - 792
+     - As shifted in
      - 183.132
      - 189.612
    * - 7
      - ``axi_clk``
-     - 104
-     - As shifted in
+     - 105
+     - Inverted
      - 196.092
      - 202.572
 
@@ -635,7 +652,7 @@ clock pins, with a setup uncertainty of 300 ps and a hold uncertainty of 8 ps, a
 ``scan_en`` at 1 by case analysis. Every input and output has 2000 ps (a fifth of the
 period) outside, counted from the mean arrival of the test clock, with the drivers, loads
 and derates of the functional mode. The test clock must reach both clock pins of a copy
-aligned, as in functional mode. In r10 the scan shift simulation
+aligned, as in functional mode. In r16 the scan shift simulation
 (``build/dft/shift/final/shift.log``) flushed 256 bits through each of the eight chains of
 the final netlist with no bit wrong.
 
