@@ -248,9 +248,11 @@ The RTL, the testbench and the layout runs left these weaknesses, which are kept
        give the earliest output change up to 20.6 ps late and the latest up to
        11.7 ps early against the flat timing of the same database.
      - medium
-     - None in the views yet. *Ludlow-DPD integration notes* tell the chip team to
-       time the paths from the block's outputs flat, with the netlist and SPEF views.
-     - ``make views-check``, which fails at SS, TT and FF on these outputs (r08).
+     - The views take each output's earliest and latest arrivals and slews at the
+       port from the block's own timing, as tables over clock transition and load, and
+       each input's checks as tables over both transitions.
+     - ``make views-check`` inside ``make signoff``: passed at SS, TT and FF in r16 with
+       every port slack within 0.05 ps of the flat timing.
    * - I5
      - The routed block meets setup at SS by 3.4 ps and hold by 2.9 ps (scan shift,
        SS) and 3.6 ps (FF) in r10, below the design margins of 10 ps and 6 ps that
@@ -258,8 +260,8 @@ The RTL, the testbench and the layout runs left these weaknesses, which are kept
        timing. In r11 the ECO aimed above those margins and broke placement and
        setup instead.
      - medium
-     - The ECO balances the clock subtrees on the extracted routes and repairs to
-       12 ps of setup and 8 ps of hold. No run has built that yet. The cross-subtree
-       paths lose about 40 ps to on-chip variation on the non-common clock path, which
-       only a shorter tree or a later split of the tree would reduce.
-     - Sign-off runs r10 and r11.
+     - Clock gates drive their registers straight, so the ``core_clk`` mean at WC
+       fell from 384.4 to 300.1 ps. The global-route stage repairs again on its final
+       routes, and the ECO repairs in two rounds on extracted routes. r16 meets setup
+       by 12.1 ps and hold by 6.6 ps (FF, both modes).
+     - Sign-off runs r10, r11, r12 and r16.

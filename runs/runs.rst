@@ -129,6 +129,26 @@ area without taps and macros.
      - 3 router markers, 30 deck markers beyond a stock block's, 24 overlaps, all at ECO cells
      - 56,326
      - 7,943 um2
+   * - r12
+     - reset change, commit 324f913 from a clean checkout
+     - routed, ECO with clock balance, GDS, views, own scripts, full sign-off: fails
+     - +7.8 ps
+     - 0
+     - +2.5 ps SS, +3.0 ps FF (scan shift the same)
+     - 0
+     - 24 overlaps, 29 shorts and 5 deck rules at upsized scripted registers; axi_rst_n unbuffered
+     - 55,002
+     - 7,832 um2
+   * - r16
+     - reset change, commit a7727ec from a clean checkout
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off: all but the record; SIGNOFF PASS with --record
+     - +12.1 ps
+     - 0
+     - +18.8 ps SS, +6.6 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 52,724
+     - 7,670 um2
 
 r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
 clock report with its rules and the slice report beside the other own scripts. Every
@@ -140,3 +160,7 @@ r11 is recorded in *r11 Clean-checkout build with the reset change, the ECO cloc
 balance and larger ECO margins*: the tree stage's rounded balance raised the clock
 insertion by 73 ps, and the ECO, aimed at 18 ps of setup and 10 ps of hold, resized
 more cells than legalization could place.
+
+r12 to r16 are recorded in *r12 to r16: Clock gates without trees below them, a second
+global-route repair, a two-round ECO, and release 1.0*. r13 to r15 were trials from
+r12's scan database and are described there.
