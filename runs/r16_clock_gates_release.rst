@@ -158,9 +158,10 @@ Before and after
      - 1.350 um
 
 The worst path of r10 lost about 40 ps to on-chip variation on clock paths of about
-390 ps that part at the root. In r16 the worst path runs in the splitter, whose
-clock gates sit deepest on the taps' trees; its clock paths are about 300 ps and share
-the part up to the splitter's tap, which gives back 21.6 ps. The cost is slower edges
+390 ps that part at the root. In r16 the worst path runs in the splitter, whose clock
+gates the taps' trees reached last in r10's tree stage; its clock paths are about
+300 ps, and the reconvergence pessimism removal gives back 21.6 ps of their common
+part. The cost is slower edges
 at the gated registers (49.5 ps at TT, within the 60 ps rule) and about 800 more delay
 buffers, and the clock tree's share of the power rose to 9.0 mW.
 
@@ -210,8 +211,8 @@ passed, the record written to ``runs/signoff.csv``), and ``--release`` then with
 The slice report's largest displacement is 1.350 um
 (``u_forward.g_stage\[1\].fb_value\[16\]$_DFF_P_``), against the 2 um bound. The worst
 setup path at SS runs from ``u_forward.u_splitter.g_drive[0].g_part[1].stage4_digits_a[16]``
-to ``stage5_sum[12]`` of the same part (+12.1 ps in the flow's final report and in
-sign-off), and the worst hold, +6.6 ps at FF, is
+to ``stage5_sum[12]`` of the same part (+12.1 ps in the flow's final report, equal to
+sign-off's worst setup slack), and the worst hold, +6.6 ps at FF, is
 the same in both modes. The worst port hold at FF is +8.1 ps at ``s_axi_wdata[29]``.
 
 Not checked
