@@ -12,6 +12,86 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 
+# End straps. A rail that ends beside a macro is fed only by the stacks of the straps inside its row segment, since
+# the rows stop a halo short of the macro and a strap over the halo or the macro meets no rail. Where the nearest
+# strap of a net lies more than end_strap_reach inside such an end, the clock buffers that the tree places at the
+# macros' clock pins and at the channels' edges draw their current along up to 9.3 um of a single rail, and they set
+# the worst points of the drop map of both nets. An end strap of that net then runs end_strap_inset inside the end.
+# The regular straps' centres are computed here from the stripe above and checked against the grid after pdngen.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set core_x0 [expr {[$core_box xMin] / double($dbu)}]
+set core_x1 [expr {[$core_box xMax] / double($dbu)}]
+set strap_centres [dict create VSS {} VDD {}]
+for {set centre [expr {$core_x0 + $strap_pitch / 4}]} {$centre < $core_x1} {set centre [expr {$centre + $strap_pitch}]} {
+  dict lappend strap_centres VSS $centre
+  if {$centre + $strap_pitch / 2 < $core_x1} {
+    dict lappend strap_centres VDD [expr {$centre + $strap_pitch / 2}]
+  }
+}
+set row_ends {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  # rows that end west of the macro and rows that start east of it, within twice the halo
+  set west {}
+  set east {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2.0 / $dbu}]
+    if {$row_y < $y0 || $row_y > $y1} {
+      continue
+    }
+    set row_x0 [expr {[$row_box xMin] / double($dbu)}]
+    set row_x1 [expr {[$row_box xMax] / double($dbu)}]
+    if {$row_x1 <= $x0 && $x0 - $row_x1 <= 2 * $macro_row_halo} {
+      lappend west $row_x1
+    }
+    if {$row_x0 >= $x1 && $row_x0 - $x1 <= 2 * $macro_row_halo} {
+      lappend east $row_x0
+    }
+  }
+  if {[llength $west] > 0} {
+    lappend row_ends [tcl::mathfunc::min {*}$west] -1
+  }
+  if {[llength $east] > 0} {
+    lappend row_ends [tcl::mathfunc::max {*}$east] 1
+  }
+}
+set end_straps {}
+foreach {end inward} $row_ends {
+  foreach net {VDD VSS} {
+    set reach Inf
+    foreach centre [dict get $strap_centres $net] {
+      set distance [expr {($centre - $end) * $inward}]
+      if {$distance >= $strap_width / 2 && $distance < $reach} {
+        set reach $distance
+      }
+    }
+    if {$reach > $end_strap_reach} {
+      set centre [expr {$end + $inward * $end_strap_inset}]
+      foreach other [concat {*}[dict values $strap_centres]] {
+        if {abs($other - $centre) < $strap_width + $end_strap_spacing} {
+          error "pdn: the end strap of $net at [format %.3f $centre] um comes within [format %.3f \
+            [expr {abs($other - $centre) - $strap_width}]] um of a strap at [format %.3f $other] um"
+        }
+      }
+      add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width -pitch $strap_pitch -number_of_straps 1 \
+        -offset [expr {$centre - $core_x0}]
+      lappend end_straps $net $centre
+      puts [format "pdn: end strap of %s at %.3f um, %.2f um inside the row end at %.3f um, where the nearest strap was\
+        %.2f um inside" $net $centre $end_strap_inset $end $reach]
+    }
+  }
+}
+
 # Each M8 strap runs midway between two rails and is narrow, because pdngen finds no room for the stacked vias of any
 # rail that an M8 strap covers or comes near, of either net. A stripe's offset is its centre line, so that the strap
 # keeps 75 nm from the M8 pads of the rails' stacked vias on both sides (M8.S.1 asks for 40 nm), and its V8 cuts keep
@@ -34,3 +114,31 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -h
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_cut_columns
 
 pdngen
+
+# the M9 straps as built: every regular and end strap, and no other
+foreach net {VDD VSS} {
+  set expected [dict get $strap_centres $net]
+  foreach {end_net centre} $end_straps {
+    if {$end_net eq $net} {
+      lappend expected $centre
+    }
+  }
+  set expected [lsort -real $expected]
+  set built {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+        lappend built [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set built [lsort -real -unique $built]
+  if {[llength $built] != [llength $expected]} {
+    error "pdn: $net has [llength $built] M9 straps ([join [lmap x $built {format %.3f $x}]]), [llength $expected] expected"
+  }
+  foreach a $built b $expected {
+    if {abs($a - $b) > 0.005} {
+      error "pdn: $net strap at [format %.3f $a] um, expected at [format %.3f $b] um"
+    }
+  }
+}

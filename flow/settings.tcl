@@ -65,6 +65,10 @@ set strap_pitch 10.8
 set rail_strap_width 0.08
 set stack_cut_pitch 0.1
 set stack_cut_columns 6
+# end straps beside the macros (flow/pdn.tcl): added where the nearest strap of a net lies farther inside a row end
+set end_strap_reach 4.0
+set end_strap_inset 0.5
+set end_strap_spacing 1.0
 
 # placement and repair, with SLVT barred until a path needs it
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_SL}
