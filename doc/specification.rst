@@ -999,7 +999,14 @@ Signal wires are routed on M2 to M7 and clock wires on M4 to M7. M1 carries only
 cells' pins and the rails. The power grid has M1 and M2 followpin rails and M8 and M9
 straps, with stacked vias down to the rails and to the macros' M4 supply pins. The M9
 straps are 0.8 um wide at a pitch of 10.8 um for each net and are the block's supply
-pins. Each M8 strap is narrow and runs on the middle of a row, midway between two
+pins. The rows stop 2 um short of each macro, so a strap over a macro or its halo meets
+no rail, and where a row ends beside a macro the rail of one net is fed from one side
+only, by a strap up to 9.3 um inside the end. The clock tree puts its strong buffers at
+the macros' clock pins and at the channels' edges, and in r16 every point of the drop
+map over 7 mV lay on such a rail end. Where the nearest strap of a net lies more than
+4 um inside a row end beside a macro, an end strap of that net therefore runs 0.5 um
+inside the end, eight in all, with the same stacked vias as the regular straps and at
+least 1 um from its neighbours. Each M8 strap is narrow and runs on the middle of a row, midway between two
 rails, because the grid generator finds no room for the stacked vias of a rail that an
 M8 strap covers or comes near. There it keeps 75 nm from the M8 pads of the rails'
 stacks (the deck asks for 40 nm) and its V8 cuts keep their 57 nm from the stacks'.
