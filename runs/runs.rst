@@ -149,6 +149,36 @@ area without taps and macros.
      - 0 router, 0 deck markers beyond a stock block's
      - 52,724
      - 7,670 um2
+   * - r18
+     - reset change, commit 0c8e70e from a clean checkout
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off: SIGNOFF PASS
+     - +12.1 ps
+     - 0
+     - +18.8 ps SS, +6.6 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 52,724
+     - 7,670 um2
+   * - r19
+     - end straps, commit 7dae1b5 from a clean checkout
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off: SIGNOFF PASS
+     - +11.7 ps
+     - 0
+     - +14.9 ps SS, +7.6 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 52,752
+     - 7,673 um2
+   * - r20
+     - end straps, commit 79750e4 from a clean checkout
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off: SIGNOFF PASS
+     - +11.7 ps
+     - 0
+     - +14.9 ps SS, +7.6 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 52,752
+     - 7,673 um2
 
 r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
 clock report with its rules and the slice report beside the other own scripts. Every
@@ -164,3 +194,7 @@ more cells than legalization could place.
 r12 to r16 are recorded in *r12 to r16: Clock gates without trees below them, a second
 global-route repair, a two-round ECO, and release 1.0*. r13 to r15 were trials from
 r12's scan database and are described there.
+
+r18 to r20 are recorded in *r18 to r20: Clean rebuild of r16, end straps at the
+channel ends, and release 1.0*. r18 rebuilt r16 byte for byte up to the final
+database.
