@@ -12,13 +12,12 @@ between the two drives at the combiner comes from the paths outside the block. T
 design is given in *Ludlow-DPD specification* and the behaviour at the ports in
 *Ludlow-DPD interface*.
 
-Every measured figure in these notes comes from run r16, the clean-checkout
-``make signoff`` of commit a7727ec, and each table names the file it was taken from. Its
-sign-off failed only the record check, because the power and the number of timed
-endpoints had moved from the committed figures; the record was then renewed on the
-same build, and release 1.0 comes from it (see the README). Power, the static drop and
-every figure of a path through an SRAM rest on the typical-only SRAM views and are
-estimates.
+Every measured figure in these notes comes from run r19, a clean-checkout
+``make signoff`` of commit 7dae1b5, which ended with SIGNOFF PASS, and each table names
+the file it was taken from (``signoff/record`` is the folder of the ``--record`` run on
+the same build). Release 1.0 is the build of run r20, a clean-checkout ``make signoff``
+of commit 79750e4 with the same stage inputs, whose sign-off figures equal r19's. Power, the static drop and every
+figure of a path through an SRAM rest on the typical-only SRAM views and are estimates.
 
 Placement
 =========
@@ -27,7 +26,7 @@ Outline and orientation
 -----------------------
 
 The abstract ``ludlow_dpd.lef`` is a ``CLASS BLOCK`` rectangle of 240.840 by 120.420 um,
-long west to east. In r16 it holds 52,724 placed cells and six SRAM macros, which stand on
+long west to east. In r19 it holds 52,752 placed cells and six SRAM macros, which stand on
 the south core edge. Samples enter on the west edge and the drives leave on the east
 edge, so a copy is normally placed with its west edge towards the crest-factor reduction
 block that feeds it and its east edge towards the interpolators.
@@ -40,7 +39,7 @@ north edge. The six SRAMs and their logic are mirrored with the rest of the bloc
 a mirrored copy every macro still faces the logic that uses it. The abstract has no
 ``SYMMETRY`` statement.
 
-.. list-table:: Orientations against the r16 abstract and final DEF
+.. list-table:: Orientations against the r19 abstract and final DEF
    :header-rows: 1
    :widths: 28 36 36
 
@@ -53,16 +52,19 @@ a mirrored copy every macro still faces the logic that uses it. The abstract has
      - The 110 north and 17 south M5 pins on track. The 132 west and east M4 pins are
        12 nm off track unless the lower edge lies 0.036 um past a multiple of 0.048 um.
    * - Supply straps
-     - Same x positions, since each net's straps are symmetric about the vertical
-       centre line
-     - Same x positions. The strap ends lie 2.120 to 2.151 um inside the north and
-       south edges in every orientation.
+     - R0 as in the supply-pin table. MY puts each strap at x' = 240.840 - x from the
+       copy's west edge. The regular straps and the end straps at 15.808 and 225.032
+       (``VSS``) and at 37.544 and 203.296 (``VDD``) map onto each other, and the
+       other four end straps move, ``VDD`` from 84.550 and 123.080 to 156.290 and
+       117.760, ``VSS`` from 143.896 and 182.426 to 96.944 and 58.414.
+     - MX keeps the x positions of R0, and R180 those of MY. The strap ends lie 2.120
+       to 2.151 um inside the north and south edges in every orientation.
    * - Rows
      - 430 rows, N at the bottom and FS at the top, with VSS rails at both core edges
      - The same pattern after mirroring
 
-These properties were read from the r16 LEF and DEF. No mirrored copy has been placed,
-routed, extracted, timed or checked for DRC. The r16 DRC ran on the R0 block only, on 65
+These properties were read from the r19 LEF and DEF. No mirrored copy has been placed,
+routed, extracted, timed or checked for DRC. The r19 DRC ran on the R0 block only, on 65
 of its 325 windows, and the connection of a chip grid to the straps has not been tried.
 
 Pins
@@ -72,7 +74,7 @@ Every signal pin is 24 nm wide and reaches 0.5 um into the outline. The pins of 
 in bit order. On the west and east edges each stream runs north to south as its valid bit,
 I from bit 15 down, then Q from bit 15 down.
 
-.. list-table:: Signal pins in the r16 abstract (``views/ludlow_dpd.lef``), centres in um
+.. list-table:: Signal pins in the r19 abstract (``views/ludlow_dpd.lef``), centres in um
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -119,33 +121,57 @@ Supply pins
 -----------
 
 The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. Its supply
-pins are its M9 straps, which alternate 5.4 um apart across the whole block.
+pins are its M9 straps, all 0.8 um wide and running north to south across the core. The
+regular straps of the two nets alternate 5.4 um apart across the whole block. The rows
+stop 2 um short of each macro, so a rail that ends beside a macro is fed from one side
+only. Where the nearest regular strap of a net lay more than 4 um inside such a row end
+(7.78 to 9.29 um in r19), an end strap of that net runs 0.5 um inside the end. There are
+eight end straps, four of each net, so ``VDD`` has 25 straps and ``VSS`` 26.
 
-.. list-table:: Supply pins in the r16 abstract (``views/ludlow_dpd.lef``), in um
+.. list-table:: Supply pins in the r19 abstract (``views/ludlow_dpd.lef``), in um
    :header-rows: 1
-   :widths: 10 10 10 10 10 28 22
+   :widths: 10 8 12 8 8 32 22
 
    * - Net
      - Layer
+     - Kind
      - Straps
      - Width
-     - Pitch
-     - Strap k, west and east edge
+     - West and east edge, or centre
      - Extent in y
    * - ``VDD``
      - M9
+     - Regular
      - 21
      - 0.8
-     - 10.8
      - 12.02 + 10.8k to 12.82 + 10.8k, k = 0 to 20
+     - 2.151 to 118.269
+   * - ``VDD``
+     - M9
+     - End
+     - 4
+     - 0.8
+     - Centred at 37.544, 84.550, 123.080 and 203.296
      - 2.151 to 118.269
    * - ``VSS``
      - M9
+     - Regular
      - 22
      - 0.8
-     - 10.8
      - 6.62 + 10.8k to 7.42 + 10.8k, k = 0 to 21
      - 2.120 or 2.151 to 118.300
+   * - ``VSS``
+     - M9
+     - End
+     - 4
+     - 0.8
+     - Centred at 15.808, 143.896, 182.426 and 225.032
+     - 2.120 to 118.300
+
+Four of the end straps have no mirror image about the vertical centre line, so the
+straps of a copy in MY or R180 lie at x' = 240.840 - x (see Outline and orientation).
+The narrowest gap between two M9 straps is 1.076 um, beside an end strap, against 4.6 um
+between regular straps.
 
 The chip's grid must meet the block on these straps. The block's drop analysis held every
 point of every strap at the supply, so the chip must deliver its share of the drop limit
@@ -156,7 +182,7 @@ strap end-on in the 2.1 um between the strap end and the outline.
 
 Inside the block, M8 carries narrow horizontal straps, 0.08 um wide, one of each net
 every 10.8 um (centred on y = 5.265 um for ``VDD`` and 10.935 um for ``VSS``, and every
-10.8 um above), and M9 carries the pins. Both layers hold only the power grid, and in r16
+10.8 um above), and M9 carries the pins. Both layers hold only the power grid, and in r19
 no signal wire runs on M8, M9 or Pad.
 
 Power
@@ -168,7 +194,7 @@ typical only. The SRAM line holds the macros' own Liberty power (20.9 mW) and, o
 it, the 3 mW for each 256x128 macro and 2 mW for the 256x64 macro (17.0 mW) that the
 specification's drop limit takes.
 
-.. list-table:: Power of one copy on the workload at TT, r16 sign-off (``signoff/ludlow_dpd/power``), estimate
+.. list-table:: Power of one copy on the workload at TT, r19 sign-off (``signoff/record/power``), estimate
    :header-rows: 1
    :widths: 60 40
 
@@ -182,19 +208,20 @@ specification's drop limit takes.
      - 13.4
    * - SRAMs
      - 37.9
-   * - Total, leakage of 0.86 mW included
+   * - Total, leakage of 0.85 mW included
      - 66.9
 
-Eight copies draw 535.0 mW (estimate), about 96 mA for each copy at 0.70 V.
+Eight copies draw 535.4 mW (estimate), about 96 mA for each copy at 0.70 V.
 
 The specification's static drop limit is 3% of the supply on each rail, 21.0 mV at
 0.70 V. In a hierarchy the limit is shared out between the levels, because their drops
 add, so the chip's grid gets what the block leaves. The block's figure was taken with
-ideal supplies on all 21 ``VDD`` and 22 ``VSS`` straps. The chip's share is therefore the
-drop from the chip's supply to the worst point of a strap, and it includes the straps' own
-resistance along their length (sign-off takes M9 at 0.401 ohm per square).
+ideal supplies on all 25 ``VDD`` and 26 ``VSS`` straps, the end straps included. The
+chip's share is therefore the drop from the chip's supply to the worst point of a strap,
+and it includes the straps' own resistance along their length (sign-off takes M9 at
+0.401 ohm per square).
 
-.. list-table:: Static drop, r16 sign-off (``signoff/ludlow_dpd/ir``), estimate
+.. list-table:: Static drop, r19 sign-off (``signoff/record/ir``), estimate
    :header-rows: 1
    :widths: 10 20 34 36
 
@@ -203,13 +230,16 @@ resistance along their length (sign-off takes M9 at 0.401 ohm per square).
      - Worst point
      - Left for the chip's grid
    * - ``VDD``
-     - 11.3 mV (1.61%)
-     - ``u_forward.u_splitter.cell_242`` at (123.039, 74.790) um
-     - 9.7 mV (1.39%)
+     - 5.23 mV (0.75%)
+     - ``clkbuf_regs_2_`` at (62.532, 73.710) um
+     - 15.8 mV (2.25%)
    * - ``VSS``
-     - 8.17 mV (1.17%)
-     - ``u_forward.u_peaking.g_product[2].g_part[1].u_tree.u_tree.cell_627`` at (182.169, 78.300) um
-     - 12.8 mV (1.83%)
+     - 5.83 mV (0.83%)
+     - ``clkbuf_2_2_0_core_clk_splitter`` at (63.990, 83.700) um
+     - 15.2 mV (2.17%)
+
+Both worst points are clock buffers of the splitter region, 21 to 23 um from the nearest
+row end beside a macro.
 
 Clocks
 ======
@@ -224,7 +254,7 @@ pins carry the same 10 ns test clock, with the same alignment.
 Inside the block each clock has its own spine, and the ``axi_clk`` tree is balanced to the
 mean insertion delay of ``core_clk``. WC, TC and BC are the SS, TT and FF corners.
 
-.. list-table:: Insertion delay from the clock pin to the registers, r16 (``final_clocks_WC.txt``, ``_TC``, ``_BC``), in ps
+.. list-table:: Insertion delay from the clock pin to the registers, r19 (``final_clocks_WC.txt``, ``_TC``, ``_BC``), in ps
    :header-rows: 1
    :widths: 14 10 12 12 12 12 14
 
@@ -238,49 +268,49 @@ mean insertion delay of ``core_clk``. WC, TC and BC are the SS, TT and FF corner
    * - ``core_clk``
      - WC
      - 5550
-     - 300.1
-     - 279.3
-     - 322.6
-     - 43.3
+     - 300.8
+     - 279.6
+     - 323.4
+     - 43.8
    * - ``core_clk``
      - TC
      - 5550
-     - 228.1
-     - 211.4
-     - 247.2
-     - 35.8
+     - 228.6
+     - 211.7
+     - 246.0
+     - 34.4
    * - ``core_clk``
      - BC
      - 5550
-     - 187.5
-     - 172.7
-     - 206.0
-     - 33.2
+     - 188.0
+     - 173.0
+     - 204.9
+     - 31.9
    * - ``axi_clk``
      - WC
      - 105
-     - 302.3
-     - 293.1
-     - 308.3
-     - 15.1
+     - 303.9
+     - 295.0
+     - 309.8
+     - 14.8
    * - ``axi_clk``
      - TC
      - 105
-     - 223.8
-     - 216.5
-     - 227.9
-     - 11.4
+     - 224.9
+     - 217.8
+     - 229.0
+     - 11.2
    * - ``axi_clk``
      - BC
      - 105
-     - 178.1
-     - 172.3
-     - 181.5
-     - 9.2
+     - 178.9
+     - 173.2
+     - 182.2
+     - 9.0
 
-The ``axi_clk`` mean lies +2.3, -4.3 and -9.4 ps from the ``core_clk`` mean at WC, TC and
+The ``axi_clk`` mean lies +3.1, -3.8 and -9.1 ps from the ``core_clk`` mean at WC, TC and
 BC. The Liberty views carry each clock's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (188.8 and 318.7 ps for the rising edge of ``core_clk`` in the r16
+``max_clock_tree_path`` (187.9 and 319.6 ps for the rising edge of ``core_clk`` in the r19
 SS view). These are not the mean, and the chip must balance to the mean in the table.
 
 Balancing the copies
@@ -297,7 +327,7 @@ below. A copy reached early or late moves all its port registers by that amount 
 its neighbours, and the specification and the sign-off clock check keep every port
 register within 40.7 ps (5% of the period) of the arrival that the budgets refer to.
 
-.. list-table:: Budget for the arrival at each copy's ``core_clk`` pin, from the r16 sign-off clock check, in ps
+.. list-table:: Budget for the arrival at each copy's ``core_clk`` pin, from the r19 sign-off clock check (``signoff/record/report.json``), in ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -306,20 +336,20 @@ register within 40.7 ps (5% of the period) of the arrival that the budgets refer
      - TT
      - FF
    * - Largest distance of a ``core_clk`` port register from the mean
-     - 19.7
-     - 16.9
-     - 15.5
+     - 20.1
+     - 17.1
+     - 15.6
    * - Budget for the pin arrival (40.7 less the distance)
-     - ±21.0
-     - ±23.8
-     - ±25.2
+     - ±20.6
+     - ±23.6
+     - ±25.1
 
-The same rule gives ``axi_clk`` 81.4 ps, of which r16 uses 9.2 ps at SS, but the phase
+The same rule gives ``axi_clk`` 81.4 ps, of which r19 uses 8.9 ps at SS, but the phase
 between the two clocks of one copy is tighter. Skew between the two clock pins of a copy
 comes off the crossing paths one for one. An ``axi_clk`` that arrives late takes it from
 the core-to-AXI hold, and one that arrives early from the AXI-to-core hold.
 
-.. list-table:: Hold slack of the paths between the clocks, r16 sign-off, functional mode, in ps
+.. list-table:: Hold slack of the paths between the clocks, r19 sign-off (``signoff/record/timing``), functional mode, in ps
    :header-rows: 1
    :widths: 40 30 30
 
@@ -327,14 +357,14 @@ the core-to-AXI hold, and one that arrives early from the AXI-to-core hold.
      - SS
      - FF
    * - ``core_clk`` to ``axi_clk``
-     - +28.9
-     - +20.8
+     - +14.9
+     - +13.1
    * - ``axi_clk`` to ``core_clk``
-     - +56.4
-     - +7.7
+     - +58.0
+     - +8.5
 
-With the 6 ps of hold that the block targets for the chip's flat timing (see Timing), r16
-allows ``axi_clk`` at each copy's pins from 1.7 ps earlier to 14.8 ps later than
+With the 6 ps of hold that the block targets for the chip's flat timing (see Timing), r19
+allows ``axi_clk`` at each copy's pins from 2.5 ps earlier to 7.1 ps later than
 ``core_clk``. The chip should take both clocks of a copy from one point of its tree,
 with matched branches and the divider's delay balanced out.
 
@@ -442,7 +472,7 @@ and the hold uncertainty 8 ps, with 5% derates on cells and nets and 10% on the 
 The budgets and the time left inside the block are derived in *Ludlow-DPD
 specification*, section Port budgets.
 
-.. list-table:: Port budgets, and the r16 sign-off slack at the ports (``signoff/ludlow_dpd/timing``), in ps
+.. list-table:: Port budgets, and the r19 sign-off slack at the ports (``signoff/record/timing``), in ps
    :header-rows: 1
    :widths: 30 12 14 22 22
 
@@ -454,48 +484,48 @@ specification*, section Port budgets.
    * - ``tx_*``
      - ``core_clk``
      - 285
-     - +308.3 (``tx_q[13]``)
-     - +13.4 (``tx_i[7]``)
+     - +304.1 (``tx_q[7]``)
+     - +20.5 (``tx_valid``)
    * - ``fb_*``
      - ``core_clk``
      - 410
-     - +182.4 (``fb_q[1]``)
-     - +11.1 (``fb_q[3]``)
+     - +177.6 (``fb_valid``)
+     - +14.3 (``fb_i[5]``)
    * - ``carrier_*``, ``peaking_*``
      - ``core_clk``
      - 325
-     - +291.5 (``carrier_q[11]``)
-     - +34.2 (``carrier_valid``)
+     - +290.0 (``carrier_q[11]``)
+     - +34.2 (``peaking_i[3]``)
    * - ``s_axi_*`` inputs
      - ``axi_clk``
      - 900
-     - +493.6 (``s_axi_awaddr[11]``)
-     - +8.1 (``s_axi_wdata[29]``)
+     - +492.3 (``s_axi_wdata[28]``)
+     - +8.1 (``s_axi_awaddr[11]``)
    * - ``s_axi_*`` outputs
      - ``axi_clk``
      - 900
-     - +495.9 (``s_axi_rdata[0]``)
-     - +29.9 (``s_axi_rdata[23]``)
+     - +493.8 (``s_axi_wready``)
+     - +30.3 (``s_axi_rdata[23]``)
    * - ``core_rst_n``
      - ``core_clk``
      - 406.9
-     - +171.2
-     - +18.5
+     - +199.0
+     - +9.3
    * - ``axi_rst_n``
      - ``axi_clk``
      - 813.8
-     - +585.6
+     - +585.5
      - +17.9
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``core_clk``
      - 162.8
-     - +422.5, +434.2
-     - +10.1, +43.1
+     - +422.9, +435.7
+     - +9.0, +41.9
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``axi_clk``
      - 325.5
-     - +973.3, +988.7
-     - +76.6, +138.6
+     - +936.0, +992.5
+     - +97.0, +136.1
 
 The scan ports have a fifth of their chain's clock period outside in functional mode,
 and the scan shift mode is given under Scan.
@@ -528,50 +558,48 @@ asap7 at 20,000 cells and more), and each of the eight copies must meet the chip
 timing. The block therefore targets a setup slack of at least +10 ps at SS and a hold
 slack of at least +6 ps at SS and FF, in both modes.
 
-.. list-table:: Margins against r16 sign-off (``signoff/ludlow_dpd/report.json``), in ps
+.. list-table:: Margins against r19 sign-off (``signoff/record/report.json``), in ps
    :header-rows: 1
    :widths: 34 14 22 30
 
    * - Check
      - Target
-     - r16
+     - r19
      - Worst path
    * - Setup, ``func``, SS
      - +10
-     - +12.1, met
-     - ``stage4_digits_a[16]`` to ``stage5_sum[12]`` in
-       ``u_forward.u_splitter.g_drive[0].g_part[1]``
+     - +11.7, met
+     - ``u_forward.u_splitter.g_branch[1].g_product[2].stage7_digits[45]`` to
+       ``u_forward.u_peaking.g_product[2].g_part[1].stage8_sum[11]``
    * - Hold, ``func``, SS
      - +6
-     - +18.8, met
-     - ``u_engine.window.carrier_history[0][43]`` to the scan input of
-       ``u_engine.carrier_delta.delta[1]``
+     - +14.9, met
+     - ``u_registers.response_data[10]`` (``core_clk``) to ``u_axi.s_axi_rdata[10]``
+       (``axi_clk``)
    * - Hold, ``func``, TT
      - None
-     - +11.2
-     - ``u_engine.peaking_delta.delta[20]`` to the scan input of
-       ``u_engine.window.input_sample[28]``
+     - +11.6
+     - As at SS
    * - Hold, ``func``, FF
      - +6
-     - +6.6, met
-     - ``u_engine.window.input_sample[5]`` to the scan input of
-       ``u_engine.schedule.sample_valid[9]``
+     - +7.6, met
+     - ``u_forward.g_stage[5].tx_value[13]`` to ``g_stage[6].tx_value[13]``
    * - Hold, ``scan_shift``, SS
      - +6
-     - +18.8, met
+     - +14.9, met
      - As in ``func`` at SS
    * - Hold, ``scan_shift``, TT
      - None
-     - +11.2
+     - +11.6
      - As in ``func`` at TT
    * - Hold, ``scan_shift``, FF
      - +6
-     - +6.6, met
+     - +7.6, met
      - As in ``func`` at FF
 
-r16 meets every target in both modes. Its tightest figure is the hold of +6.6 ps at FF,
-which is the same path in both modes. Read 4 to 6 ps worse, it would stand at +0.6 to
-+2.6 ps inside a copy in the chip's flat timing.
+r19 meets every target in both modes. Its tightest figure is the hold of +7.6 ps at FF,
+which is the same path in both modes. Read 4 to 6 ps worse, it would stand at +1.6 to
++3.6 ps inside a copy in the chip's flat timing.
 
 Scan
 ====
@@ -588,7 +616,7 @@ The ASAP7 scan flop (``SDFH``) has only the inverted output QN, so a bit is inve
 for every flop it passes. Each chain ends on a flop with a synchronous reset, so
 ``scan_out`` is known after a functional reset.
 
-.. list-table:: Chains in r16 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
+.. list-table:: Chains in r19 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
    :header-rows: 1
    :widths: 10 14 10 22 22 22
 
@@ -652,7 +680,7 @@ clock pins, with a setup uncertainty of 300 ps and a hold uncertainty of 8 ps, a
 ``scan_en`` at 1 by case analysis. Every input and output has 2000 ps (a fifth of the
 period) outside, counted from the mean arrival of the test clock, with the drivers, loads
 and derates of the functional mode. The test clock must reach both clock pins of a copy
-aligned, as in functional mode. In r16 the scan shift simulation
+aligned, as in functional mode. In r19 the scan shift simulation
 (``build/dft/shift/final/shift.log``) flushed 256 bits through each of the eight chains of
 the final netlist with no bit wrong.
 
