@@ -251,8 +251,8 @@ The RTL, the testbench and the layout runs left these weaknesses, which are kept
      - The views take each output's earliest and latest arrivals and slews at the
        port from the block's own timing, as tables over clock transition and load, and
        each input's checks as tables over both transitions.
-     - ``make views-check`` inside ``make signoff``: passed at SS, TT and FF in r16 with
-       every port slack within 0.05 ps of the flat timing.
+     - ``make views-check`` inside ``make signoff``: passed at SS, TT and FF in r16, r18,
+       r19 and r20 with every port slack within 0.05 ps of the flat timing.
    * - I5
      - The routed block meets setup at SS by 3.4 ps and hold by 2.9 ps (scan shift,
        SS) and 3.6 ps (FF) in r10, below the design margins of 10 ps and 6 ps that
@@ -263,5 +263,6 @@ The RTL, the testbench and the layout runs left these weaknesses, which are kept
      - Clock gates drive their registers straight, so the ``core_clk`` mean at WC
        fell from 384.4 to 300.1 ps. The global-route stage repairs again on its final
        routes, and the ECO repairs in two rounds on extracted routes. r16 meets setup
-       by 12.1 ps and hold by 6.6 ps (FF, both modes).
-     - Sign-off runs r10, r11, r12 and r16.
+       by 12.1 ps and hold by 6.6 ps (FF, both modes), and r20, with the end
+       straps, by 11.7 ps and 7.6 ps.
+     - Sign-off runs r10, r11, r12, r16, r18, r19 and r20.

@@ -7,7 +7,7 @@ envelope, and adapts the coefficients by LMS from the combined feedback of the
 observation receiver. The block is hardened as one flat ASAP7 macro, `ludlow_dpd`, at
 1228.8 MHz with six SRAM macros, and the transmitter chip places eight copies.
 
-![Routed layout of r16](runs/r16_final.png)
+![Routed layout of r20](runs/r20_final.png)
 
 The design is described in the *Ludlow-DPD specification*, its ports and registers in
 *Ludlow-DPD interface*, the chip team's view in *Ludlow-DPD integration notes*, the
@@ -16,29 +16,28 @@ protocol checks in *Ludlow-DPD protocol models* and the review findings in
 
 ## Targets and results
 
-Every figure is from run r16, a clean-checkout `make signoff` of commit a7727ec, which
-ended with every check passed but the record (its figures had moved), and from the
-`--record` and `--release` runs of `signoff` on the same build
-(`runs/r16_clock_gates_release.rst`).
+Every figure is from run r20, a clean-checkout `make signoff` of commit 79750e4, which
+ended with SIGNOFF PASS, and from the `--release` run of `signoff` on the same build
+(`runs/r18_r20_end_straps.rst`).
 
-| Target | Specification | r16 |
+| Target | Specification | r20 |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +12.1 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +18.8 ps SS, +11.2 ps TT, +6.6 ps FF, the same in func and scan shift |
-| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 19.7 ps of the mean (sign-off, SS) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +11.7 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +14.9 ps SS, +11.6 ps TT, +7.6 ps FF, the same in func and scan shift |
+| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 20.1 ps of the mean (sign-off, SS) |
 | Latency, both outputs | <= 17 cycles, equal | 12 and 12 |
 | Forward throughput | 1 sample per cycle | 1.0 |
 | Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 |
-| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 52,724 cells |
-| SLVT share | <= 25% of cells | 2.00% (1,055 cells) |
+| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 52,752 cells |
+| SLVT share | <= 25% of cells | 1.84% (972 cells) |
 | Starting utilization | 54% on a 2:1 outline | 54.19% (53.8% of cells and macros before the taps) |
 | Die area | <= 29,002 um² (240.840 x 120.420 um) | 29,001.95 um² |
 | Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7, grid on M1, M2, M8, M9 |
-| Static IR drop | <= 3% per rail | 1.61% VDD, 1.17% VSS (estimate) |
+| Static IR drop | <= 3% per rail | 0.75% VDD, 0.83% VSS (estimate) |
 | Slice registers | <= 2 um from site after routing | 1.350 um |
-| Clock-pin slew at TT | <= 60 ps | 49.5 ps |
-| axi_clk to core_clk mean | within 30 ps at every corner | +2.3 / -4.3 / -9.4 ps (WC / TC / BC) |
-| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 50.7 to 57.0 ps (estimate) |
+| Clock-pin slew at TT | <= 60 ps | 43.4 ps |
+| axi_clk to core_clk mean | within 30 ps at every corner | +3.1 / -3.8 / -9.1 ps (WC / TC / BC) |
+| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 51.4 to 56.7 ps (estimate) |
 | DRC, LVS, router | no marker beyond a stock block's | 0 |
 | Scan shift, eight chains | every chain flushes | 793 x 6, 792 and 105 flops |
 | Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist |
@@ -55,23 +54,24 @@ The block is flat, so `signoff` times it as one netlist and its timing is alread
 flat timing of the block.
 
 Against r10, the last sign-off before this work, the clock gates now drive their
-registers straight, so the `core_clk` mean at WC fell from 384.4 to 300.1 ps, and the
+registers straight, so the `core_clk` mean at WC fell from 384.4 to 300.8 ps, and the
 global-route stage and a two-round ECO repair on the routes that follow
-(*Ludlow-DPD specification*, sections Clock structure and Routed timing).
+(*Ludlow-DPD specification*, sections Clock structure and Routed timing). Against r16,
+the grid has an M9 strap 0.5 um inside each row end beside a macro where a net's
+nearest strap lay 7.8 to 9.3 um inside, which took the worst drop from 1.61% to 0.75%
+(*Ludlow-DPD specification*, section Routing and power).
 
 ## Release 1.0
 
-Release 1.0 is the build of run r16, a clean-checkout `make signoff` of commit
-a7727ec. The commits after it add the views of r16 under `views/` with their
-`[[rebuilt]]` entries, the renewed `runs/signoff.csv`, the run records and documents,
-and change no stage's input. The build's stages up to routing ran in a clean clone of
-commit d7a6756, whose inputs to them equal a7727ec's; its ECO stopped twice on
-`flow/eco.tcl` and ran again from the routed database after the fixes
-(`runs/r16_clock_gates_release.rst`). No second clean build was made after the record
-was renewed. On that build, with those commits checked out, `signoff
-run signoff/ludlow_dpd.toml --record` ended with SIGNOFF PASS (30 passed, the record
-written), and `signoff run signoff/ludlow_dpd.toml --release` then ended with SIGNOFF PASS (31
-passed; frozen, antenna and levels not applicable).
+Release 1.0 is the build of run r20, a clean-checkout `make signoff` of commit
+79750e4, which ended with SIGNOFF PASS and every own script passing. The commits after
+it add the run records, the pictures and the documents, and change no stage's input.
+On the same build, `signoff run signoff/ludlow_dpd.toml --release` ended with SIGNOFF
+PASS (31 passed; frozen, antenna and levels not applicable). The views and the record
+that r20 compared come from run r19, a clean-checkout `make signoff` of commit 7dae1b5
+with the same stage inputs, which also ended with SIGNOFF PASS
+(`runs/r18_r20_end_straps.rst`). Release 1.0 replaces the build of r16 that the
+previous landing named, since the end straps change the supply pins of the abstract.
 
 | Hand-off item | Where | Built by |
 |---|---|---|
@@ -98,8 +98,12 @@ passed; frozen, antenna and levels not applicable).
 - Mutant 96 (the engine's `delta_issue` stuck at 1) survives: it changes only the
   multipliers' power. A white-box assertion of its purpose (the multipliers' operand
   registers load only when a delta is issued) catches it in a simulation of its own,
-  but `signoff`'s design check refuses a bench that reaches inside the design, so the
-  assertion is not in the bench. The mutants stay at their bars.
+  but `signoff`'s design check refuses a bench that reaches inside the design, and the
+  mutated design that `signoff` simulates is written by Yosys without the RTL's
+  assertions, so no assertion in the RTL can catch it either. `signoff`'s equivalence
+  proof finds an output of its model that differs in the first frame, and its analysis of where the change
+  spreads ends undecided at its 16 s CPU limit, which `patience` does not raise (tried
+  at 20). The mutants stay at their bars.
 - Mutant 14 of the mutant draw (bit 19 of `kept` stuck at 0 in the OR of `fits`, in
   the rounding of the carrier's imaginary tap sum) cannot be caught at M = 2, because
   no input reaches it. Bit 19 of `kept` is bit 27 of the tap sum, which at M = 2
@@ -110,9 +114,8 @@ passed; frozen, antenna and levels not applicable).
   way.
 - One figure of the integration notes stays from r10: the arc error of OpenROAD's
   model writer, which the current views no longer use.
-- The clock gates' output edges are the slowest in the tree (49.5 ps at TT against
-  the 60 ps limit, 26.0 ps in r10), because each gate now drives up to 16 registers
-  straight.
+- The slowest clock edges are at gated registers (43.4 ps at TT against the 60 ps
+  limit, 26.0 ps in r10), because each gate now drives up to 16 registers straight.
 - No mirrored copy of the block has been placed, routed or checked, and the chip's
   flat timing of eight copies has not been run.
 
