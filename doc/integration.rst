@@ -16,8 +16,9 @@ Every measured figure in these notes comes from run r19, a clean-checkout
 ``make signoff`` of commit 7dae1b5, which ended with SIGNOFF PASS, and each table names
 the file it was taken from (``signoff/record`` is the folder of the ``--record`` run on
 the same build). Release 1.0 is the build of run r20, a clean-checkout ``make signoff``
-of commit 79750e4 with the same stage inputs, whose sign-off figures equal r19's. Power, the static drop and every
-figure of a path through an SRAM rest on the typical-only SRAM views and are estimates.
+of commit 79750e4 with the same stage inputs, whose sign-off figures equal r19's.
+Power, the static drop and every figure of a path through an SRAM rest on the
+typical-only SRAM views and are estimates.
 
 Placement
 =========
