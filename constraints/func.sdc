@@ -8,6 +8,15 @@ create_clock -name axi_clk -period 1627.6 [get_ports axi_clk]
 set_clock_uncertainty -setup 48.828 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8.0 [get_clocks axi_clk]
 
+# Skew between the two clock pins: axi_clk may reach the block's pin up to 20 ps earlier or later than core_clk, at
+# every corner (Ludlow-DPD specification, section Clock pins and skew). The skew is carried as inter-clock uncertainty
+# in both directions. The timer takes an inter-clock uncertainty in place of the capturing clock's own, so each value
+# below is the capturing clock's own uncertainty (3% of its period for setup, 8 ps for hold) plus the 20 ps.
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -setup 68.828
+set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -hold 28.0
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -setup 44.414
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -hold 28.0
+
 # Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -246,13 +246,6 @@ repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 
-# scan_in[7] counts from the axi_clk mean here but from the mean of both clocks in scan shift: hold takes the earlier
-set scan_offset 0.0
-foreach corner [dict keys $corners] {
-  set scan_offset [expr {min($scan_offset, [mean_clock_arrival core_clk $corner] - [mean_clock_arrival axi_clk $corner])}]
-}
-set scan_reference [lindex [array get ::clock_arrival::chosen axi_clk,*] 1]
-set_input_delay -min $scan_offset -clock axi_clk -reference_pin $scan_reference [get_ports {scan_in[7]}]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_pin_swap -skip_buffer_removal
 
 report_worst_slack -max -digits 1

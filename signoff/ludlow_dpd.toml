@@ -1,6 +1,6 @@
 include = "signoff/ludlow_dpd.limits.toml"
 design = "design.json"
-related_clocks = [["core_clk", "axi_clk"]]
+related_clocks = [["core_clk", "axi_clk"], ["test_clk", "test_axi_clk"]]
 patience = 4
 
 [files]
