@@ -29,8 +29,16 @@ if {$view in {func scan_shift}} {
     if {$at < 0 || [regsub {\n *LAYER M9 ;(\n *RECT [^\n]*)+} $obstructions {} obstructions] != 1} {
       error "views: no M9 obstruction in the abstract"
     }
+    # The chip may place a copy at R0, MX, MY or R180 (Ludlow-DPD integration notes, section Outline and
+    # orientation), which is symmetry in X and Y. The writer states none, and a placer that reads the abstract as
+    # written offers R0 alone.
+    set head [string range $lef 0 [expr {$at - 1}]]
+    if {[regsub {\n( *)SIZE ([^\n]*) ;\n} $head "\n\\1SIZE \\2 ;\n\\1SYMMETRY X Y ;\n" head] != 1 ||
+        [string first SYMMETRY [string range $lef 0 [expr {$at - 1}]]] >= 0} {
+      error "views: no single SIZE statement, or a SYMMETRY statement already, in the abstract"
+    }
     set file [open $out/$design.lef w]
-    puts -nonewline $file "# $header\n[string range $lef 0 [expr {$at - 1}]]$obstructions"
+    puts -nonewline $file "# $header\n$head$obstructions"
     close $file
   }
   read_sdc constraints/$view.sdc
