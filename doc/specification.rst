@@ -691,6 +691,46 @@ single-cycle path, and the block contains no synchronizer. An AXI-to-core path h
 launches it. On every second core edge both clocks rise together, which gives each
 crossing a same-edge hold check.
 
+Clock pins and skew
+-------------------
+
+The two clock pins of a copy are not reached at the same instant, and the block is
+timed against a stated skew between them: ``axi_clk`` may reach a copy's pin up to
+20 ps earlier or later than ``core_clk``, at every corner and in both modes.
+
+The figure comes from the chip's clock plan. The chip balances both clock pins of all
+eight copies to one target, with the delay of its divider balanced out, and it must
+already hold each copy's ``core_clk`` pin within ±20.6 ps of that target at SS, the
+tightest corner of the pin budget in *Ludlow-DPD integration notes* (section Balancing
+the copies). ``axi_clk`` is one more branch of the same balanced tree, held to the same
+tolerance, so the block takes that tolerance, rounded down to 20 ps, for the
+``axi_clk`` pin against the ``core_clk`` pin of the same copy. Each pin may then lie
+on either side of the target, but the chip must keep the two pins of one copy within
+20 ps of each other, which it can do by taking both from one point of its tree with
+matched branches.
+
+An ``axi_clk`` that arrives late comes off the hold slack of every core-to-AXI path and
+the setup slack of every AXI-to-core path one for one, and an early one off the
+AXI-to-core hold and the core-to-AXI setup. The constraints carry the skew as
+inter-clock uncertainty in both directions, for setup and for hold, on top of each
+clock's own uncertainty (3% of the capturing clock's period for setup, 8 ps for hold),
+so each crossing path is timed at the worse end of the window. The design margins
+count with the skew in: setup at least +10 ps at SS, and hold at least +6 ps at SS and
+FF, in both modes.
+
+In scan shift the tester's one clock reaches both pins, and the chip's two branches to
+them still differ by up to the same 20 ps. The scan-shift constraints therefore define
+the test clock at each pin as a clock of its own with the same waveform, ``test_clk``
+at ``core_clk`` and ``test_axi_clk`` at ``axi_clk``, and give the pair the same
+inter-clock uncertainty on top of the test clock's own. Each port counts from the clock
+of the registers that it meets, as in the functional mode. No chain crosses between
+the clocks, since chains 0 to 6 hold only ``core_clk`` flops and chain 7 only
+``axi_clk`` flops. The paths that cross while shifting are the functional paths between
+the clocks, which scan shift times as well, with the same same-edge hold check: 42
+endpoints from ``core_clk`` registers to ``axi_clk`` registers and 533 back in r20.
+They are timed with the clock gates passing the test clock, as ``signoff`` times them,
+so their hold slack equals that of the functional mode.
+
 Transfer between the clocks
 ---------------------------
 
@@ -1198,7 +1238,10 @@ clock-to-output of about 40 ps at the fast corner exceeds, so none of the 764 SR
 inputs needs a hold buffer. In the same way a skew of at most 30 ps between the two
 clocks plus the 8 ps uncertainty stays below that clock-to-output. For this reason
 ``axi_clk`` is balanced to the ``core_clk`` mean and not given a short local tree,
-which would leave hold to repair on every crossing bit.
+which would leave hold to repair on every crossing bit. The skew of up to 20 ps between
+the two clock pins (section Clock pins and skew) comes on top of that, so the crossing
+bits whose registers lie on early and late branches of the two trees get hold buffers
+from the flow's hold repair.
 
 .. list-table:: Clock tree of the clean rebuild (r08), in ps
    :header-rows: 1
@@ -1473,10 +1516,16 @@ and between an output port and any load inside. The ECO repairs slew with ``scan
 free, since the gates' clones joined the ``scan_en`` nets after the placement stage's
 repair and left test-enable pins at up to 531 ps in r14, against the 320 ps limit.
 
-In functional mode ``scan_in[7]`` is timed from the ``axi_clk`` mean, and in scan shift
-from the mean of both clocks, which lies near the ``core_clk`` mean. The hold repairs
-after global routing and in the ECO therefore time it from the earlier of the two means
-at each corner.
+``scan_in[7]`` is timed from the ``axi_clk`` mean in both modes, since scan shift
+defines the test clock at each clock pin (section Clock pins and skew). Up to release
+1.0 scan shift timed it from the mean of both clocks, and the hold repairs after global
+routing and in the ECO took the earlier of the two means; they now take the functional
+constraints as they stand.
+
+The repairs read the functional constraints, so the crossing paths are repaired with
+the 20 ps pin skew in (section Clock pins and skew), at SS and FF. The scan-shift
+crossing paths are functional paths of the same registers with the same same-edge
+hold check, so they are repaired with them.
 
 The ECO stage repairs timing on the routed database, with the parasitics that the
 route stage extracts after writing its database. In r08 the routed database missed
