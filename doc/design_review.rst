@@ -266,3 +266,22 @@ The RTL, the testbench and the layout runs left these weaknesses, which are kept
        by 12.1 ps and hold by 6.6 ps (FF, both modes), and r20, with the end
        straps, by 11.7 ps and 7.6 ps.
      - Sign-off runs r10, r11, r12, r16, r18, r19 and r20.
+   * - I6
+     - Release 1.0 was timed with both clocks at their pins with aligned edges and no
+       skew between them. Its core-to-AXI hold is +13.1 ps at FF (r19), so an
+       ``axi_clk`` that reaches a copy's pin 10 ps after ``core_clk`` leaves +3.1 ps,
+       below the 6 ps hold margin, and one 13.1 ps late fails hold. AXI-to-core hold
+       (+8.5 ps at FF) fails at 8.5 ps early. The chip cannot hold the two pins of
+       eight copies within that 10 ps window at every corner.
+     - high
+     - *Ludlow-DPD specification*, section Clock pins and skew, allows ``axi_clk`` up
+       to 20 ps earlier or later than ``core_clk`` at a copy's pins, at every corner and
+       in both modes, and the constraints carry it as inter-clock uncertainty in both
+       directions on top of each clock's own. Timed so, the release 1.0 database
+       misses hold on the crossing paths by up to 11.5 ps (FF). The flow's hold repair
+       reads the same constraints and buffers the crossing paths. Scan shift defines
+       the test clock at each pin as a clock of its own, so the same skew is timed
+       while shifting.
+     - Run r21, the sign-off timing of the release 1.0 database with the new
+       constraints, and sign-off runs r22 and r23 (*r21 to r23: A 20 ps skew between
+       the two clock pins, and release 1.1*).

@@ -12,11 +12,13 @@ between the two drives at the combiner comes from the paths outside the block. T
 design is given in *Ludlow-DPD specification* and the behaviour at the ports in
 *Ludlow-DPD interface*.
 
-Every measured figure in these notes comes from run r19, a clean-checkout
-``make signoff`` of commit 7dae1b5, which ended with SIGNOFF PASS, and each table names
-the file it was taken from (``signoff/record`` is the folder of the ``--record`` run on
-the same build). Release 1.0 is the build of run r20, a clean-checkout ``make signoff``
-of commit 79750e4 with the same stage inputs, whose sign-off figures equal r19's.
+Every measured figure in these notes comes from run r22, the build whose ``--record`` run
+renewed the sign-off record, which ended with SIGNOFF PASS, and each table names the file
+it was taken from (``signoff/record`` is the folder of that ``--record`` run). Release 1.1
+is the build of run r23, a clean-checkout ``make signoff`` of commit 564bc10, whose
+databases are byte for byte r22's. Release 1.0 is the build of run r20, a clean-checkout
+``make signoff`` of commit 79750e4. The pin budget under Balancing the
+copies keeps the figures of release 1.0's run r19, whose sign-off figures equal r20's.
 Power, the static drop and every figure of a path through an SRAM rest on the
 typical-only SRAM views and are estimates.
 
@@ -27,20 +29,23 @@ Outline and orientation
 -----------------------
 
 The abstract ``ludlow_dpd.lef`` is a ``CLASS BLOCK`` rectangle of 240.840 by 120.420 um,
-long west to east. In r19 it holds 52,752 placed cells and six SRAM macros, which stand on
-the south core edge. Samples enter on the west edge and the drives leave on the east
-edge, so a copy is normally placed with its west edge towards the crest-factor reduction
-block that feeds it and its east edge towards the interpolators.
+long west to east. In r22 it holds 52,823 placed cells and six SRAM macros, which
+stand on the south core edge. Samples enter on the west edge and the drives leave on the
+east edge, so a copy is normally placed with its west edge towards the crest-factor
+reduction block that feeds it and its east edge towards the interpolators.
 
 A copy may be placed in R0, MX, MY or R180, which keep every layer in its preferred
 direction. A rotation by 90 degrees would turn the M4 pins and the M9 straps across their
 layers' directions and is not allowed. MY puts the inputs on the east edge and the drives
 on the west edge, and MX puts the AXI and clock pins on the south edge and scan on the
 north edge. The six SRAMs and their logic are mirrored with the rest of the block, so in
-a mirrored copy every macro still faces the logic that uses it. The abstract has no
-``SYMMETRY`` statement.
+a mirrored copy every macro still faces the logic that uses it. The abstract states
+``SYMMETRY X Y``, written by ``make views`` (``flow/views.tcl``), which allows exactly
+these four orientations: a placer that reads it offers R0, MX, MY and R180 and no
+rotation by 90 degrees. Before release 1.1 the abstract stated no symmetry, and a
+placer that read it as written offered R0 alone.
 
-.. list-table:: Orientations against the r19 abstract and final DEF
+.. list-table:: Orientations against the r22 abstract and final DEF
    :header-rows: 1
    :widths: 28 36 36
 
@@ -64,9 +69,10 @@ a mirrored copy every macro still faces the logic that uses it. The abstract has
      - 430 rows, N at the bottom and FS at the top, with VSS rails at both core edges
      - The same pattern after mirroring
 
-These properties were read from the r19 LEF and DEF. No mirrored copy has been placed,
-routed, extracted, timed or checked for DRC. The r19 DRC ran on the R0 block only, on 65
-of its 325 windows, and the connection of a chip grid to the straps has not been tried.
+These properties were read from the r22 LEF and DEF. No mirrored copy has been
+placed, routed, extracted, timed or checked for DRC. The r22 DRC ran on the R0 block
+only, on 65 of its 325 windows, and the connection of a chip grid to the straps has not
+been tried.
 
 Pins
 ----
@@ -75,7 +81,7 @@ Every signal pin is 24 nm wide and reaches 0.5 um into the outline. The pins of 
 in bit order. On the west and east edges each stream runs north to south as its valid bit,
 I from bit 15 down, then Q from bit 15 down.
 
-.. list-table:: Signal pins in the r19 abstract (``views/ludlow_dpd.lef``), centres in um
+.. list-table:: Signal pins in the r22 abstract (``views/ludlow_dpd.lef``), centres in um
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -126,10 +132,10 @@ pins are its M9 straps, all 0.8 um wide and running north to south across the co
 regular straps of the two nets alternate 5.4 um apart across the whole block. The rows
 stop 2 um short of each macro, so a rail that ends beside a macro is fed from one side
 only. Where the nearest regular strap of a net lay more than 4 um inside such a row end
-(7.78 to 9.29 um in r19), an end strap of that net runs 0.5 um inside the end. There are
-eight end straps, four of each net, so ``VDD`` has 25 straps and ``VSS`` 26.
+(7.78 to 9.29 um in r22), an end strap of that net runs 0.5 um inside the end.
+There are eight end straps, four of each net, so ``VDD`` has 25 straps and ``VSS`` 26.
 
-.. list-table:: Supply pins in the r19 abstract (``views/ludlow_dpd.lef``), in um
+.. list-table:: Supply pins in the r22 abstract (``views/ludlow_dpd.lef``), in um
    :header-rows: 1
    :widths: 10 8 12 8 8 32 22
 
@@ -183,8 +189,8 @@ strap end-on in the 2.1 um between the strap end and the outline.
 
 Inside the block, M8 carries narrow horizontal straps, 0.08 um wide, one of each net
 every 10.8 um (centred on y = 5.265 um for ``VDD`` and 10.935 um for ``VSS``, and every
-10.8 um above), and M9 carries the pins. Both layers hold only the power grid, and in r19
-no signal wire runs on M8, M9 or Pad.
+10.8 um above), and M9 carries the pins. Both layers hold only the power grid, and in
+r22 no signal wire runs on M8, M9 or Pad.
 
 Power
 =====
@@ -195,7 +201,7 @@ typical only. The SRAM line holds the macros' own Liberty power (20.9 mW) and, o
 it, the 3 mW for each 256x128 macro and 2 mW for the 256x64 macro (17.0 mW) that the
 specification's drop limit takes.
 
-.. list-table:: Power of one copy on the workload at TT, r19 sign-off (``signoff/record/power``), estimate
+.. list-table:: Power of one copy on the workload at TT, r22 sign-off (``signoff/record/power``), estimate
    :header-rows: 1
    :widths: 60 40
 
@@ -209,10 +215,10 @@ specification's drop limit takes.
      - 13.4
    * - SRAMs
      - 37.9
-   * - Total, leakage of 0.85 mW included
+   * - Total, leakage of 0.86 mW included
      - 66.9
 
-Eight copies draw 535.4 mW (estimate), about 96 mA for each copy at 0.70 V.
+Eight copies draw 535.2 mW (estimate), about 96 mA for each copy at 0.70 V.
 
 The specification's static drop limit is 3% of the supply on each rail, 21.0 mV at
 0.70 V. In a hierarchy the limit is shared out between the levels, because their drops
@@ -222,7 +228,7 @@ chip's share is therefore the drop from the chip's supply to the worst point of 
 and it includes the straps' own resistance along their length (sign-off takes M9 at
 0.401 ohm per square).
 
-.. list-table:: Static drop, r19 sign-off (``signoff/record/ir``), estimate
+.. list-table:: Static drop, r22 sign-off (``signoff/record/ir``), estimate
    :header-rows: 1
    :widths: 10 20 34 36
 
@@ -231,16 +237,16 @@ and it includes the straps' own resistance along their length (sign-off takes M9
      - Worst point
      - Left for the chip's grid
    * - ``VDD``
-     - 5.23 mV (0.75%)
-     - ``clkbuf_regs_2_`` at (62.532, 73.710) um
-     - 15.8 mV (2.25%)
+     - 5.32 mV (0.76%)
+     - ``clkbuf_1_0__f_core_clk_peaking`` at (191.484, 34.290) um
+     - 15.7 mV (2.24%)
    * - ``VSS``
-     - 5.83 mV (0.83%)
-     - ``clkbuf_2_2_0_core_clk_splitter`` at (63.990, 83.700) um
-     - 15.2 mV (2.17%)
+     - 5.16 mV (0.74%)
+     - ``clkbuf_2_0_0_core_clk_carrier`` at (129.708, 38.880) um
+     - 15.8 mV (2.26%)
 
-Both worst points are clock buffers of the splitter region, 21 to 23 um from the nearest
-row end beside a macro.
+Both worst points are buffers of the ``core_clk`` tree, on its peaking and carrier
+branches, 9.6 and 7.1 um from the nearest row end beside a macro in their rows.
 
 Clocks
 ======
@@ -249,13 +255,15 @@ Clocks
 the same source, with each rising edge of ``axi_clk`` aligned at the pins with every
 second rising edge of ``core_clk``. The block times every path between the two clocks as
 a single-cycle synchronous path and contains no synchronizer. Its constraints define both
-clocks at their pins with aligned edges and no skew between them. In scan shift both clock
-pins carry the same 10 ns test clock, with the same alignment.
+clocks at their pins with aligned edges and allow a skew of up to 20 ps between the two
+pins of a copy, in either order, at every corner and in both modes (section Skew between
+the clock pins below). In scan shift both clock pins carry the same 10 ns test clock, with
+the same alignment and the same skew budget.
 
 Inside the block each clock has its own spine, and the ``axi_clk`` tree is balanced to the
 mean insertion delay of ``core_clk``. WC, TC and BC are the SS, TT and FF corners.
 
-.. list-table:: Insertion delay from the clock pin to the registers, r19 (``final_clocks_WC.txt``, ``_TC``, ``_BC``), in ps
+.. list-table:: Insertion delay from the clock pin to the registers, r22 (``final_clocks_WC.txt``, ``_TC``, ``_BC``), in ps
    :header-rows: 1
    :widths: 14 10 12 12 12 12 14
 
@@ -269,50 +277,51 @@ mean insertion delay of ``core_clk``. WC, TC and BC are the SS, TT and FF corner
    * - ``core_clk``
      - WC
      - 5550
-     - 300.8
-     - 279.6
-     - 323.4
-     - 43.8
+     - 297.7
+     - 278.7
+     - 321.2
+     - 42.5
    * - ``core_clk``
      - TC
      - 5550
-     - 228.6
-     - 211.7
-     - 246.0
-     - 34.4
+     - 225.9
+     - 213.0
+     - 244.5
+     - 31.5
    * - ``core_clk``
      - BC
      - 5550
-     - 188.0
-     - 173.0
-     - 204.9
-     - 31.9
+     - 185.4
+     - 173.7
+     - 201.8
+     - 28.1
    * - ``axi_clk``
      - WC
      - 105
-     - 303.9
-     - 295.0
-     - 309.8
-     - 14.8
+     - 297.4
+     - 290.4
+     - 306.2
+     - 15.8
    * - ``axi_clk``
      - TC
      - 105
-     - 224.9
-     - 217.8
-     - 229.0
-     - 11.2
+     - 220.3
+     - 215.5
+     - 226.9
+     - 11.4
    * - ``axi_clk``
      - BC
      - 105
-     - 178.9
-     - 173.2
-     - 182.2
+     - 175.4
+     - 171.7
+     - 180.6
      - 9.0
 
-The ``axi_clk`` mean lies +3.1, -3.8 and -9.1 ps from the ``core_clk`` mean at WC, TC and
+The ``axi_clk`` mean lies -0.3, -5.6 and -10.0 ps from the ``core_clk`` mean at WC, TC and
 BC. The Liberty views carry each clock's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (187.9 and 319.6 ps for the rising edge of ``core_clk`` in the r19
-SS view). These are not the mean, and the chip must balance to the mean in the table.
+``max_clock_tree_path`` (186.7 and 317.9 ps for the rising edge of ``core_clk`` in the
+r22 SS view, 272.2 and 299.7 ps for ``axi_clk``). These are not the mean, and the
+chip must balance to the mean in the table.
 
 Balancing the copies
 --------------------
@@ -328,7 +337,7 @@ below. A copy reached early or late moves all its port registers by that amount 
 its neighbours, and the specification and the sign-off clock check keep every port
 register within 40.7 ps (5% of the period) of the arrival that the budgets refer to.
 
-.. list-table:: Budget for the arrival at each copy's ``core_clk`` pin, from the r19 sign-off clock check (``signoff/record/report.json``), in ps
+.. list-table:: Budget for the arrival at each copy's ``core_clk`` pin, from the r19 and r22 sign-off clock checks (``signoff/record/report.json``), in ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -336,38 +345,91 @@ register within 40.7 ps (5% of the period) of the arrival that the budgets refer
      - SS
      - TT
      - FF
-   * - Largest distance of a ``core_clk`` port register from the mean
+   * - Largest distance of a ``core_clk`` port register from the mean, r19
      - 20.1
      - 17.1
      - 15.6
-   * - Budget for the pin arrival (40.7 less the distance)
+   * - Budget for the pin arrival (40.7 less the r19 distance)
      - ±20.6
      - ±23.6
      - ±25.1
+   * - Largest distance in r22 (release 1.1)
+     - 7.5
+     - 6.7
+     - 7.1
 
-The same rule gives ``axi_clk`` 81.4 ps, of which r19 uses 8.9 ps at SS, but the phase
-between the two clocks of one copy is tighter. Skew between the two clock pins of a copy
-comes off the crossing paths one for one. An ``axi_clk`` that arrives late takes it from
-the core-to-AXI hold, and one that arrives early from the AXI-to-core hold.
+The budget stays at the r19 figures. The release 1.1 tree keeps its port registers
+closer to the mean, so the block meets that budget with room to spare, but the chip
+plans to the budget above, and the skew budget between the two clock pins (section Skew
+between the clock pins) is derived from it.
 
-.. list-table:: Hold slack of the paths between the clocks, r19 sign-off (``signoff/record/timing``), functional mode, in ps
+The same rule gives ``axi_clk`` 81.4 ps, but the phase between the two clocks of one copy
+is tighter, since skew between the two clock pins comes off the crossing paths one for
+one: an ``axi_clk`` that arrives late takes it from the core-to-AXI hold and the
+AXI-to-core setup, and one that arrives early from the AXI-to-core hold and the
+core-to-AXI setup.
+
+Skew between the clock pins
+---------------------------
+
+``axi_clk`` may reach a copy's pin up to 20 ps earlier or later than ``core_clk``, at
+every corner and in both modes (*Ludlow-DPD specification*, section Clock pins and
+skew). The figure is the ±20.6 ps pin budget above, rounded down: the chip balances both
+clock pins of all eight copies to one target, with its divider's delay balanced out, and
+keeps the two pins of each copy within 20 ps of each other, best by taking both from one
+point of its tree with matched branches. Both constraint files carry the skew as
+inter-clock uncertainty in both directions, for setup and for hold, on top of each
+clock's own uncertainty, and the block is signed off with it.
+
+.. list-table:: Worst slack of the paths between the clocks with the 20 ps skew in, r22 sign-off (``signoff/record/timing``), in ps
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 12 15 15 15 15
 
    * - Paths
+     - Check
      - SS
+     - TT
      - FF
+     - Endpoints
    * - ``core_clk`` to ``axi_clk``
-     - +14.9
-     - +13.1
+     - setup
+     - +333.0
+     - +453.9
+     - +519.3
+     - 42
+   * - ``core_clk`` to ``axi_clk``
+     - hold
+     - +21.7
+     - +11.3
+     - +8.2
+     - 42
    * - ``axi_clk`` to ``core_clk``
-     - +58.0
-     - +8.5
+     - setup
+     - +40.1
+     - +218.4
+     - +315.7
+     - 533
+   * - ``axi_clk`` to ``core_clk``
+     - hold
+     - +64.3
+     - +31.1
+     - +8.4
+     - 533
 
-With the 6 ps of hold that the block targets for the chip's flat timing (see Timing), r19
-allows ``axi_clk`` at each copy's pins from 2.5 ps earlier to 7.1 ps later than
-``core_clk``. The chip should take both clocks of a copy from one point of its tree,
-with matched branches and the divider's delay balanced out.
+The worst setup from ``axi_clk`` to ``core_clk`` runs from ``u_core_reset.rst_n`` to the
+``ce_in`` pin of an SRAM at every corner, so those three figures are estimates. Scan shift
+times the same paths between ``test_clk`` and ``test_axi_clk`` with the same hold slack.
+Its setup slack is over 8.9 ns, since the test period is 10 ns. The figures hold for a
+skew anywhere in the window: at 20 ps late or early the worst hold is the figure in the
+table, and any smaller skew leaves more. The Liberty views carry each clock's
+``min_clock_tree_path`` and ``max_clock_tree_path`` for both edges, so the chip's clock
+tree tool sees the insertion behind each pin, and its timer can report the arrival of each
+clock at the copy's pins. The budget applies to those pin arrivals, not to the insertion
+inside: the block's own trees place the ``axi_clk`` mean within 30 ps of the ``core_clk``
+mean (table above), and the crossing paths were timed with the trees as built. The views
+have no arc between the two clock pins, so the chip's timer cannot check the skew from the
+views alone: the chip checks it as the difference of the two clock arrivals at each copy's
+pins, against ±20 ps, at every corner.
 
 Resets
 ======
@@ -473,7 +535,7 @@ and the hold uncertainty 8 ps, with 5% derates on cells and nets and 10% on the 
 The budgets and the time left inside the block are derived in *Ludlow-DPD
 specification*, section Port budgets.
 
-.. list-table:: Port budgets, and the r19 sign-off slack at the ports (``signoff/record/timing``), in ps
+.. list-table:: Port budgets, and the r22 sign-off slack at the ports (``signoff/record/timing``), in ps
    :header-rows: 1
    :widths: 30 12 14 22 22
 
@@ -485,48 +547,48 @@ specification*, section Port budgets.
    * - ``tx_*``
      - ``core_clk``
      - 285
-     - +304.1 (``tx_q[7]``)
-     - +20.5 (``tx_valid``)
+     - +305.9 (``tx_q[3]``)
+     - +12.9 (``tx_q[1]``)
    * - ``fb_*``
      - ``core_clk``
      - 410
-     - +177.6 (``fb_valid``)
-     - +14.3 (``fb_i[5]``)
+     - +182.5 (``fb_i[2]``)
+     - +10.9 (``fb_q[8]``)
    * - ``carrier_*``, ``peaking_*``
      - ``core_clk``
      - 325
-     - +290.0 (``carrier_q[11]``)
-     - +34.2 (``peaking_i[3]``)
+     - +301.4 (``carrier_q[11]``)
+     - +34.1 (``peaking_i[0]``)
    * - ``s_axi_*`` inputs
      - ``axi_clk``
      - 900
-     - +492.3 (``s_axi_wdata[28]``)
-     - +8.1 (``s_axi_awaddr[11]``)
+     - +484.9 (``s_axi_wdata[18]``)
+     - +12.0 (``s_axi_wdata[5]``)
    * - ``s_axi_*`` outputs
      - ``axi_clk``
      - 900
-     - +493.8 (``s_axi_wready``)
-     - +30.3 (``s_axi_rdata[23]``)
+     - +482.0 (``s_axi_arready``)
+     - +35.5 (``s_axi_rdata[24]``)
    * - ``core_rst_n``
      - ``core_clk``
      - 406.9
-     - +199.0
-     - +9.3
+     - +205.1
+     - +7.9
    * - ``axi_rst_n``
      - ``axi_clk``
      - 813.8
-     - +585.5
-     - +17.9
+     - +575.7
+     - +20.5
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``core_clk``
      - 162.8
-     - +422.9, +435.7
-     - +9.0, +41.9
+     - +420.2, +419.2
+     - +10.5, +40.9
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``axi_clk``
      - 325.5
-     - +936.0, +992.5
-     - +97.0, +136.1
+     - +948.6, +1007.4
+     - +81.3, +123.9
 
 The scan ports have a fifth of their chain's clock period outside in functional mode,
 and the scan shift mode is given under Scan.
@@ -559,48 +621,50 @@ asap7 at 20,000 cells and more), and each of the eight copies must meet the chip
 timing. The block therefore targets a setup slack of at least +10 ps at SS and a hold
 slack of at least +6 ps at SS and FF, in both modes.
 
-.. list-table:: Margins against r19 sign-off (``signoff/record/report.json``), in ps
+.. list-table:: Margins against r22 sign-off (``signoff/record/report.json``), in ps
    :header-rows: 1
    :widths: 34 14 22 30
 
    * - Check
      - Target
-     - r19
+     - r22
      - Worst path
    * - Setup, ``func``, SS
      - +10
-     - +11.7, met
-     - ``u_forward.u_splitter.g_branch[1].g_product[2].stage7_digits[45]`` to
-       ``u_forward.u_peaking.g_product[2].g_part[1].stage8_sum[11]``
+     - +12.2, met
+     - ``u_engine.carrier_delta.delta[19]`` to
+       ``u_engine.carrier_rmw.write_word[22]``
    * - Hold, ``func``, SS
      - +6
-     - +14.9, met
-     - ``u_registers.response_data[10]`` (``core_clk``) to ``u_axi.s_axi_rdata[10]``
-       (``axi_clk``)
+     - +20.1, met
+     - ``u_engine.peaking_delta.delta[20]`` to the scan input of
+       ``u_engine.window.input_sample[20]``
    * - Hold, ``func``, TT
      - None
-     - +11.6
-     - As at SS
+     - +11.3
+     - ``u_registers.response_data[22]`` (``core_clk``) to ``u_axi.s_axi_rdata[22]``
+       (``axi_clk``)
    * - Hold, ``func``, FF
      - +6
-     - +7.6, met
-     - ``u_forward.g_stage[5].tx_value[13]`` to ``g_stage[6].tx_value[13]``
+     - +6.9, met
+     - ``u_forward.g_stage[2].tx_value[12]`` to ``g_stage[3].tx_value[12]``
    * - Hold, ``scan_shift``, SS
      - +6
-     - +14.9, met
+     - +20.1, met
      - As in ``func`` at SS
    * - Hold, ``scan_shift``, TT
      - None
-     - +11.6
+     - +11.3
      - As in ``func`` at TT
    * - Hold, ``scan_shift``, FF
      - +6
-     - +7.6, met
+     - +6.9, met
      - As in ``func`` at FF
 
-r19 meets every target in both modes. Its tightest figure is the hold of +7.6 ps at FF,
-which is the same path in both modes. Read 4 to 6 ps worse, it would stand at +1.6 to
-+3.6 ps inside a copy in the chip's flat timing.
+r22 meets every target in both modes, with the 20 ps skew between the clock pins
+in. Its tightest figure is the hold of +6.9 ps at FF, which is the same path in both
+modes and does not cross between the clocks. Read 4 to 6 ps worse, it would stand at
++0.9 to +2.9 ps inside a copy in the chip's flat timing.
 
 Scan
 ====
@@ -617,7 +681,7 @@ The ASAP7 scan flop (``SDFH``) has only the inverted output QN, so a bit is inve
 for every flop it passes. Each chain ends on a flop with a synchronous reset, so
 ``scan_out`` is known after a functional reset.
 
-.. list-table:: Chains in r19 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
+.. list-table:: Chains in r22 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
    :header-rows: 1
    :widths: 10 14 10 22 22 22
 
@@ -676,12 +740,17 @@ for every flop it passes. Each chain ends on a flop with a synchronous reset, so
      - 196.092
      - 202.572
 
-The scan shift mode (``constraints/scan_shift.sdc``) puts one 10 ns test clock on both
-clock pins, with a setup uncertainty of 300 ps and a hold uncertainty of 8 ps, and holds
-``scan_en`` at 1 by case analysis. Every input and output has 2000 ps (a fifth of the
-period) outside, counted from the mean arrival of the test clock, with the drivers, loads
-and derates of the functional mode. The test clock must reach both clock pins of a copy
-aligned, as in functional mode. In r19 the scan shift simulation
+The scan shift mode (``constraints/scan_shift.sdc``) takes the tester's one 10 ns clock
+at both clock pins, defined at each pin as a clock of its own with the same waveform
+(``test_clk`` at ``core_clk``, ``test_axi_clk`` at ``axi_clk``), with a setup
+uncertainty of 300 ps and a hold uncertainty of 8 ps, and holds ``scan_en`` at 1 by case
+analysis. Between the two clocks it adds the 20 ps pin skew of the functional mode as
+inter-clock uncertainty (320 ps for setup, 28 ps for hold), so the test clock may reach
+a copy's two clock pins up to 20 ps apart, in either order, as in functional mode. Every
+input and output has 2000 ps (a fifth of the period) outside, counted from the mean
+arrival of the test clock at the registers that it meets (the AXI4-Lite ports,
+``axi_rst_n`` and chain 7 from ``test_axi_clk``, the others from ``test_clk``), with the
+drivers, loads and derates of the functional mode. In r22 the scan shift simulation
 (``build/dft/shift/final/shift.log``) flushed 256 bits through each of the eight chains of
 the final netlist with no bit wrong.
 
@@ -705,7 +774,9 @@ files with the ones just built. The netlist, SPEF, GDS and SDC are build product
        layout in the kit and stay empty cells.
    * - ``ludlow_dpd.lef``
      - Abstract with the signal pins on M4 and M5, the ``VDD`` and ``VSS`` pins on the
-       M9 straps, and M1 to M8 obstructed over the whole block
+       M9 straps, and M1 to M8 obstructed over the whole block. It states
+       ``SYMMETRY X Y``, so a placer that reads it offers R0, MX, MY and R180, the
+       orientations that section Outline and orientation allows, and no other.
    * - ``ludlow_dpd_SS.lib``, ``ludlow_dpd_TT.lib``, ``ludlow_dpd_FF.lib``
      - Liberty timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C), each written in a session that holds its corner alone
@@ -736,9 +807,9 @@ with the extracted port wire in the path. The output pins therefore carry no
 capacitance of their own. Each input has setup and hold checks against its clock pin,
 as tables over the clock and data transitions, taken from the input's slack against a
 port delay of 0. OpenROAD's model writer gives one arc with the latest arrival only,
-scaled with load by the driving cell's table alone, which in r10 put the earliest output
-change up to 20.6 ps late and the latest up to 11.7 ps early, so its model is used only
-for the pin list and the clock and power attributes. ``make views-check`` times every
+scaled with load by the driving cell's table alone, which misses the earliest output
+change and the port wire's delay under load, so its model is used only for the pin list
+and the clock and power attributes. ``make views-check`` times every
 port of each model against the block's flat timing at the same corner and fails when a
 setup or hold slack differs by more than 10 ps. Arcs through the SRAMs rest on their
 typical-only views and are estimates.

@@ -179,6 +179,36 @@ area without taps and macros.
      - 0 router, 0 deck markers beyond a stock block's
      - 52,752
      - 7,673 um2
+   * - r21
+     - r20's build, timed with the 20 ps pin skew of commit 6bb1797
+     - sign-off timing only: SIGNOFF FAIL (hold)
+     - +11.7 ps
+     - 0
+     - -5.1 ps SS, -11.5 ps FF (scan shift the same)
+     - 0
+     - not run
+     - 52,752
+     - 7,673 um2
+   * - r22
+     - pin skew and symmetric abstract, commits 6bb1797 and db74586
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off with --record: SIGNOFF PASS
+     - +12.2 ps
+     - 0
+     - +20.1 ps SS, +6.9 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 52,823
+     - 7,677 um2
+   * - r23
+     - commit 564bc10 from a clean checkout
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off and --release: SIGNOFF PASS
+     - +12.2 ps
+     - 0
+     - +20.1 ps SS, +6.9 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 52,823
+     - 7,677 um2
 
 r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
 clock report with its rules and the slice report beside the other own scripts. Every
@@ -198,3 +228,7 @@ r12's scan database and are described there.
 r18 to r20 are recorded in *r18 to r20: Clean rebuild of r16, end straps at the
 channel ends, and release 1.0*. r18 rebuilt r16 byte for byte up to the final
 database.
+
+r21 to r23 are recorded in *r21 to r23: A 20 ps skew between the two clock pins, and
+release 1.1*. r21 timed the release 1.0 database with the new constraints before any
+fix.

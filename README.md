@@ -7,7 +7,7 @@ envelope, and adapts the coefficients by LMS from the combined feedback of the
 observation receiver. The block is hardened as one flat ASAP7 macro, `ludlow_dpd`, at
 1228.8 MHz with six SRAM macros, and the transmitter chip places eight copies.
 
-![Routed layout of r20](runs/r20_final.png)
+![Routed layout of r23](runs/r23_final.png)
 
 The design is described in the *Ludlow-DPD specification*, its ports and registers in
 *Ludlow-DPD interface*, the chip team's view in *Ludlow-DPD integration notes*, the
@@ -16,28 +16,30 @@ protocol checks in *Ludlow-DPD protocol models* and the review findings in
 
 ## Targets and results
 
-Every figure is from run r20, a clean-checkout `make signoff` of commit 79750e4, which
-ended with SIGNOFF PASS, and from the `--release` run of `signoff` on the same build
-(`runs/r18_r20_end_straps.rst`).
+Every figure is from run r23, a clean-checkout `make signoff` of commit 564bc10 (release
+1.1), which ended with SIGNOFF PASS, and from the `--release` run of `signoff` on the same
+build (`runs/r21_r23_pin_skew.rst`). Release 1.0's figures are in
+`runs/r18_r20_end_straps.rst`.
 
-| Target | Specification | r20 |
+| Target | Specification | r23 |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +11.7 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +14.9 ps SS, +11.6 ps TT, +7.6 ps FF, the same in func and scan shift |
-| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 20.1 ps of the mean (sign-off, SS) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +12.2 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +20.1 ps SS, +11.3 ps TT, +6.9 ps FF, the same in func and scan shift, with the pin skew in |
+| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +8.2 ps or more (FF), setup +40.1 ps or more (SS) |
+| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 7.5 ps of the mean (sign-off, SS) |
 | Latency, both outputs | <= 17 cycles, equal | 12 and 12 |
 | Forward throughput | 1 sample per cycle | 1.0 |
 | Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 |
-| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 52,752 cells |
-| SLVT share | <= 25% of cells | 1.84% (972 cells) |
+| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 52,823 cells |
+| SLVT share | <= 25% of cells | 1.82% (964 cells) |
 | Starting utilization | 54% on a 2:1 outline | 54.19% (53.8% of cells and macros before the taps) |
 | Die area | <= 29,002 um² (240.840 x 120.420 um) | 29,001.95 um² |
 | Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7, grid on M1, M2, M8, M9 |
-| Static IR drop | <= 3% per rail | 0.75% VDD, 0.83% VSS (estimate) |
-| Slice registers | <= 2 um from site after routing | 1.350 um |
-| Clock-pin slew at TT | <= 60 ps | 43.4 ps |
-| axi_clk to core_clk mean | within 30 ps at every corner | +3.1 / -3.8 / -9.1 ps (WC / TC / BC) |
-| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 51.4 to 56.7 ps (estimate) |
+| Static IR drop | <= 3% per rail | 0.76% VDD, 0.74% VSS (estimate) |
+| Slice registers | <= 2 um from site after routing | 1.377 um |
+| Clock-pin slew at TT | <= 60 ps | 37.1 ps |
+| axi_clk to core_clk mean | within 30 ps at every corner | -0.3 / -5.6 / -10.0 ps (WC / TC / BC) |
+| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 49.8 to 56.0 ps (estimate) |
 | DRC, LVS, router | no marker beyond a stock block's | 0 |
 | Scan shift, eight chains | every chain flushes | 793 x 6, 792 and 105 flops |
 | Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist |
@@ -59,13 +61,66 @@ global-route stage and a two-round ECO repair on the routes that follow
 (*Ludlow-DPD specification*, sections Clock structure and Routed timing). Against r16,
 the grid has an M9 strap 0.5 um inside each row end beside a macro where a net's
 nearest strap lay 7.8 to 9.3 um inside, which took the worst drop from 1.61% to 0.75%
-(*Ludlow-DPD specification*, section Routing and power).
+(*Ludlow-DPD specification*, section Routing and power). Against r20, the constraints
+allow a skew of up to 20 ps between the two clock pins in both modes, and the flow's
+hold repairs buffer the crossing paths that it reached (*Ludlow-DPD specification*,
+section Clock pins and skew).
+
+## Release 1.1
+
+Release 1.1 is the build of run r23, a clean-checkout `make signoff` of commit 564bc10,
+which ended with SIGNOFF PASS and every own script passing. On the same build,
+`signoff run signoff/ludlow_dpd.toml --release` ended with SIGNOFF PASS (31 passed; frozen,
+antenna and levels not applicable). Every stage database of r23 is byte for byte that of
+run r22, whose `--record` run renewed `runs/signoff.csv`. The commits after
+564bc10 add the run record, the pictures and the documents, and change no stage's
+input. The hand-off items and the commands that build them are those of release 1.0
+below.
+
+What changed against release 1.0:
+
+- The budget: `axi_clk` may reach a copy's pin up to 20 ps earlier or later than
+  `core_clk`, at every corner and in both modes, in place of the 2.5 ps early to 7.1 ps
+  late that release 1.0 left (*Ludlow-DPD specification*, section Clock pins and skew;
+  review row I6).
+- The constraints: both modes carry the skew as inter-clock uncertainty in both
+  directions, for setup and for hold, on top of each clock's own 3% setup and 8 ps hold
+  uncertainty. Scan shift defines the tester's clock at each pin as a clock of its own
+  (`test_clk`, `test_axi_clk`) with the same waveform, and counts each port from the
+  clock of the registers that it meets. Timed so, the release 1.0 database misses hold
+  by up to 11.5 ps at FF (run r21).
+- The hold cells: the flow's hold repairs read the same constraints and buffered the
+  crossing paths: 2,117 hold buffers against 2,056, and 52,823 cells against 52,752.
+  The crossing paths now meet hold by at least +8.2 ps (FF) and setup by at least
+  +40.1 ps (SS) with the skew in. No RTL changed.
+- The views: the LEF states `SYMMETRY X Y`, so a placer offers exactly R0, MX, MY and
+  R180, and the Liberty views, renewed, carry each clock's clock-tree path attributes.
+- The notes: *Ludlow-DPD integration notes* give the budget and the crossing paths'
+  slack per direction and corner (section Skew between the clock pins), and drop the
+  r10 figure of OpenROAD's model writer.
+
+What release 1.1 leaves open:
+
+- Power, the static drop, the SRAM clock lead and every path through an SRAM rest on
+  the typical-only SRAM views and are estimates.
+- Review rows I1 and I2 (the reset windows at the slave) remain listed misses, as in
+  release 1.0.
+- Mutant 96 survives and mutant 14 cannot be caught at M = 2, as in release 1.0.
+- Hold at FF is +6.9 ps, 0.9 ps above the design margin (`u_forward.g_stage[2]` to
+  `g_stage[3]`, not a crossing path), and the worst data slew is 303.4 ps at SS against
+  the 320 ps limit.
+- The views carry no arc between the two clock pins, so the chip checks the skew between
+  them itself, from its own clock arrivals at each copy's pins.
+- No mirrored copy of the block has been placed, routed or checked, and the chip's
+  flat timing of eight copies has not been run.
 
 ## Release 1.0
 
 Release 1.0 is the build of run r20, a clean-checkout `make signoff` of commit
-79750e4, which ended with SIGNOFF PASS and every own script passing. The commits after
-it add the run records, the pictures and the documents, and change no stage's input.
+79750e4, which ended with SIGNOFF PASS and every own script passing. The commits that
+followed it within release 1.0 add the run records, the pictures and the documents, and
+change no stage's input. Release 1.1 changes the constraints, the flow and the views,
+and release 1.0 stays buildable from commit 79750e4.
 On the same build, `signoff run signoff/ludlow_dpd.toml --release` ended with SIGNOFF
 PASS (31 passed; frozen, antenna and levels not applicable). The views and the record
 that r20 compared come from run r19, a clean-checkout `make signoff` of commit 7dae1b5
