@@ -25,7 +25,7 @@ build (`runs/r21_r23_pin_skew.rst`). Release 1.0's figures are in
 |---|---|---|
 | Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +12.2 ps |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +20.1 ps SS, +11.3 ps TT, +6.9 ps FF, the same in func and scan shift, with the pin skew in |
-| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +8.2 ps or more (FF), setup +40.1 ps or more (SS) |
+| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +8.2 ps or more (FF), setup +40.1 ps or more (SS, an SRAM path, estimate) |
 | Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 7.5 ps of the mean (sign-off, SS) |
 | Latency, both outputs | <= 17 cycles, equal | 12 and 12 |
 | Forward throughput | 1 sample per cycle | 1.0 |
