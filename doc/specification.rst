@@ -1144,14 +1144,17 @@ and tap one row above, with its tap over the slave.
      - One for each region (west, splitter, carrier, peaking, east), one for
        ``axi_clk``
    * - Tree
-     - ``BUFx12f_ASAP7_75t_L``
-     - Below the taps
+     - ``BUFx4f_ASAP7_75t_L``, ``BUFx6f_ASAP7_75t_L`` or ``BUFx12f_ASAP7_75t_L``
+     - Below the taps, the smallest of the three that keeps an edge of at most 45 ps at
+       every pin of its net at the slow corner
    * - Clock gate
      - ``ICGx5_ASAP7_75t_L``
      - At the centre of its registers, at most 16 of them
    * - Delay
-     - ``BUFx4f_ASAP7_75t_L``
-     - At the top of a subtree, ahead of a clock gate, or ahead of an SRAM clock pin
+     - ``BUFx2_ASAP7_75t_L``; ``BUFx4f_ASAP7_75t_L`` as the last of a series that drives
+       several register clock pins
+     - Ahead of a tree buffer, a tap, a clock gate, the ungated registers of a net, or an
+       SRAM clock pin
 
 The roots, spine buffers and taps are placed as FIRM before the tree is built, because
 the tree builder otherwise moves each tap about 40 um down into its leaves. The tree
@@ -1175,16 +1178,39 @@ gate's clock pin moves to the tap of its part's gap. At M = 2 this gives 486 gat
 parts of 24 registers, the gates' output edges reached 68.8 ps at the slow corner on the
 global routes, against 33.9 ps for the worst clock pin in r10.
 
+The tree builder gives every buffer of its trees the one cell that it is given, while
+most of its buffers drive a few clock gates close by. In r23 the 137 leaf buffers,
+all ``BUFx12f_ASAP7_75t_L``, fed five clock pins each on average and drew 1.6 mW at the
+typical corner, two thirds of it their own internal power. Every buffer of the trees
+below the taps therefore starts at ``BUFx4f_ASAP7_75t_L`` and moves up to
+``BUFx6f_ASAP7_75t_L`` and then ``BUFx12f_ASAP7_75t_L`` while a pin of its net sees a
+slower edge than 45 ps at the slow corner on placement estimates. This leaves 10 ps
+below the 55 ps to which the leaf nets are split afterwards. In r24, 168 of the 203
+buffers stayed at ``BUFx4f_ASAP7_75t_L``, 21 moved to ``BUFx6f_ASAP7_75t_L`` and 14 to
+``BUFx12f_ASAP7_75t_L``.
+
 The tree builder does not balance the subtrees of the taps and clock gates against
-each other, and it leaves their mean insertion delays between 138 and 313 ps at the
-slow corner. A scripted pass therefore adds delay buffers, in steps of 16 ps, at the
-top of every subtree of either clock until its mean reaches that of the latest
-subtree at the slow corner. A gate's delay buffers stand ahead of its clock pin, since
-a delay buffer at its output would drive all of its registers. This takes about 1,350
-buffers and also brings ``axi_clk`` to the ``core_clk`` mean. Each SRAM clock is then
-delayed, in steps of 10 ps at the fast corner, until it leads the ``core_clk`` mean by
-40 ps plus one step at the fast corner. It is kept no earlier than that, because the
-read data would otherwise need hold repair at the slow corner.
+each other, and it leaves their mean insertion delays between 140 and 324 ps at the
+slow corner. A subtree is a clock gate with its registers, or the ungated registers
+of one net. A scripted pass therefore gives every subtree of either clock the whole
+number of delay steps that brings its mean closest to that of the latest subtree at
+the slow corner without passing it. The steps that all subtrees below a net of the
+tree need go once ahead of that net's driver, and each subtree keeps only the steps
+that it needs beyond them, from the leaves up to the taps and no further, since a spine
+net also feeds the SRAM clocks. A gate's own delay buffers stand ahead of its clock
+pin, since a delay buffer at its output would drive all of its registers. In r23 every
+subtree carried its own steps: 1,277 delay buffers fed the 486 gates, 2.6 to a gate,
+and the 1,347 delay buffers drew 4.5 mW at the typical corner, where the gates below
+one leaf buffer needed from 1 to 9 steps in common. The delay buffer is
+``BUFx2_ASAP7_75t_L``, which needs half the internal energy and half the input
+capacitance of ``BUFx4f_ASAP7_75t_L`` for about the same delay into its own kind, about
+21 ps a step at the slow corner; the last buffer of a series that drives several
+register clock pins is ``BUFx4f_ASAP7_75t_L``, for the edge at the far pins. In r24 the
+pass added 369 delay buffers in four passes and brought the subtrees to between 299
+and 323 ps at the slow corner, and it also brings ``axi_clk`` to the ``core_clk`` mean.
+Each SRAM clock is then delayed, in steps of 12 ps at the fast corner, until it leads
+the ``core_clk`` mean by 40 ps plus one step at the fast corner. It is kept no earlier
+than that, because the read data would otherwise need hold repair at the slow corner.
 
 The tree builder does not see the macros either. In the first routed run it left
 three leaf buffers across a macro column from their registers, and the router took
@@ -1206,7 +1232,10 @@ left them between 391 and 409 ps, since the routed latency of a register differe
 its estimate by -29 to +6 ps. The ECO stage therefore balances the subtrees once more
 on the extracted routes, before it repairs timing. Each subtree whose mean lies more
 than half a step from the ``core_clk`` mean at the slow corner gets delay buffers at its
-top, or loses delay buffers from its top, until it lies within half a step. The pass
+top, or loses delay buffers from its top, until it lies within half a step. The top of
+a gate's subtree is the first of the delay buffers that stand ahead of its clock pin
+alone; the ungated registers of a net get added buffers only, since the delay buffers
+above them can be shared with the gates of their branch. The pass
 runs in the first of the ECO's two rounds only, so that the second round repairs on an
 extraction that covers every clock wire.
 

@@ -7,9 +7,15 @@ set clock_root_cell BUFx24_ASAP7_75t_L
 set clock_spine_cell BUFx16f_ASAP7_75t_L
 set clock_tap_cell BUFx16f_ASAP7_75t_L
 set clock_tree_cells {BUFx12f_ASAP7_75t_L}
-set clock_delay_cell BUFx4f_ASAP7_75t_L
-set clock_delay_step_ps 16.0
-set clock_delay_step_fast_ps 10.0
+set clock_tree_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree_slew_ps 45.0
+# Delay buffers in series: the smallest buffer that the repairs may use, which needs half the internal energy and input
+# capacitance of BUFx4f for about the same delay into its own kind (Liberty of the typical corner). The last buffer
+# ahead of a group of register clock pins is BUFx4f, for the edge at the far pins.
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set clock_delay_drive_cell BUFx4f_ASAP7_75t_L
+set clock_delay_step_ps 21.0
+set clock_delay_step_fast_ps 12.0
 set clock_wire_layer M5
 set clock_cluster_size 30
 set clock_cluster_diameter 30

@@ -348,6 +348,49 @@ foreach inst [$block getInsts] {
 }
 puts "clock leaves: $leaf_moves leaf buffers moved to their registers, $leaf_splits added for registers apart from their leaf"
 
+# The tree builder gives every buffer of the tree the one cell that it is given, while most buffers drive a few clock
+# gates close by: in r23 the 137 leaf buffers, BUFx12f, fed 5 clock pins each on average and drew 1.6 mW at the
+# typical corner, two thirds of it their own internal power. Each buffer of the tree therefore starts at the smallest
+# of the sizes and moves up a size while a pin of its net sees a slower edge at the slow corner than the tree's limit,
+# which leaves room below the clock-pin limit for the routes.
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set tree_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] || [string match clock_leaf_* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_tree_sizes 0]]
+    dict set tree_buffers $inst 0
+  }
+}
+for {set pass 0} {$pass < [llength $clock_tree_sizes]} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set upsized 0
+  dict for {inst size} $tree_buffers {
+    if {$size < [llength $clock_tree_sizes] - 1 && [net_slew [[$inst findITerm Y] getNet]] > $clock_tree_slew_ps} {
+      dict set tree_buffers $inst [incr size]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_tree_sizes $size]]
+      incr upsized
+    }
+  }
+  puts "clock tree sizing pass $pass: $upsized of [dict size $tree_buffers] buffers upsized"
+  if {!$upsized} {
+    break
+  }
+}
+set counts [dict create]
+dict for {inst size} $tree_buffers {
+  dict incr counts [lindex $clock_tree_sizes $size]
+}
+puts "clock tree sizes: $counts"
+
 # Each SRAM gets a buffer at its clock pin, fed from the spine on its side.
 foreach iterm $srams {
   set inst [$iterm getInst]
@@ -375,20 +418,17 @@ proc driver_of {net} {
 }
 
 # The subtree of a register: its clock gate, whose delay buffers go ahead of the clock pin, since at the output one
-# would drive all of the gate's registers; else the load pin on its tap's net that leads down to it.
+# would drive all of the gate's registers; else the register's own clock net, whose ungated registers share their
+# delay buffers.
 proc subtree_of {iterm} {
   set load $iterm
   while {1} {
-    set driver [driver_of [$load getNet]]
-    set inst [$driver getInst]
+    set inst [[driver_of [$load getNet]] getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       return [list [$inst getName] gate]
     }
-    if {[string match *_clk_tap* [$inst getName]]} {
-      if {$load eq $iterm} {
-        return [list [[$load getNet] getName] direct]
-      }
-      return [list [[$load getNet] getName] [[$load getInst] getName]]
+    if {[string match *_clk_tap* [$inst getName]] || [$inst findITerm A] eq "NULL"} {
+      return [list [[$iterm getNet] getName] net]
     }
     set load [$inst findITerm A]
   }
@@ -396,12 +436,13 @@ proc subtree_of {iterm} {
 
 # Delay buffers in series ahead of load pins that share one net, at the first pin.
 proc delay_loads {loads count} {
-  global block clock_delay_cell delay_count
+  global block clock_delay_cell clock_delay_drive_cell delay_count
   set net [[lindex $loads 0] getNet]
   set box [[lindex $loads 0] getBBox]
   for {set i 0} {$i < $count} {incr i} {
     set name clock_delay_[incr delay_count]
-    set output [add_buffer $clock_delay_cell $name [um [$box xMin]] [um [$box yMin]] $net ${name}_net]
+    set cell [expr {$i == $count - 1 && [llength $loads] > 1 ? $clock_delay_drive_cell : $clock_delay_cell}]
+    set output [add_buffer $cell $name [um [$box xMin]] [um [$box yMin]] $net ${name}_net]
     set net $output
   }
   foreach load $loads {
@@ -424,12 +465,10 @@ proc subtree_latencies {corner} {
         continue
       }
       set key [subtree_of $iterm]
-      if {[lindex $key 1] eq "direct"} {
+      if {[lindex $key 1] eq "net"} {
         dict lappend found $key $iterm
-      } elseif {[lindex $key 1] eq "gate"} {
+      } else {
         dict set found $key [[$block findInst [lindex $key 0]] findITerm CLK]
-      } elseif {![dict exists $found $key]} {
-        dict set found $key [[$block findInst [lindex $key 1]] findITerm A]
       }
       dict lappend times $key [expr {1e12 * [dict get $corner_times $corner]}]
     }
@@ -439,6 +478,98 @@ proc subtree_latencies {corner} {
     lappend result [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values] [dict get $found $key]]
   }
   return $result
+}
+
+# The steps that every subtree below a net of the tree needs go once ahead of the net's driver, and each subtree keeps
+# only the steps that it needs beyond them. In r23 the delay buffers went ahead of each subtree alone: 1,277 of them
+# fed the 486 clock gates, 2.6 to a gate, where the gates below one leaf buffer needed from 1 to 9 steps, and common
+# steps ahead of the leaf buffers would have saved 828 buffers of the 4.2 mW that the 1,270 delay buffers drew at
+# the typical corner (power/instances.tsv of r23). Each load pin of a net is one entry: a clock gate's clock pin, the
+# registers straight on the net together, or a buffer of the tree with what its own net passed up. The steps go up
+# through the tree's buffers, delay buffers and taps, and no further, since a spine net also feeds the SRAM clocks.
+proc tree_buffer {inst} {
+  set name [$inst getName]
+  expr {[string match clkbuf_* $name] || [string match clock_leaf_* $name] || [string match clock_split_* $name] || \
+    [string match clock_delay_* $name] || [string match *_clk_tap* $name]}
+}
+
+# steps: {pin steps} of the clock gates' pins and the buffers' inputs; groups: {net {steps pins}} of registers
+proc hoist {net} {
+  upvar steps steps groups groups
+  set entries {}
+  set group_seen 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend entries [list pin $iterm [expr {[dict exists $steps $iterm] ? [dict get $steps $iterm] : 0}]]
+    } elseif {[tree_buffer $inst] && [[$inst getMaster] getName] ne ""} {
+      set below [hoist [[$inst findITerm Y] getNet]]
+      dict set steps $iterm $below
+      lappend entries [list pin $iterm $below]
+    } elseif {!$group_seen} {
+      set group_seen 1
+      set name [$net getName]
+      lappend entries [list group $name [expr {[dict exists $groups $name] ? [lindex [dict get $groups $name] 0] : 0}]]
+    }
+  }
+  if {![llength $entries]} {
+    return 0
+  }
+  set common [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]]
+  if {$common > 0} {
+    foreach entry $entries {
+      lassign $entry kind handle count
+      if {$kind eq "pin"} {
+        dict set steps $handle [expr {$count - $common}]
+      } else {
+        dict set groups $handle [list [expr {$count - $common}] [lindex [dict get $groups $handle] 1]]
+      }
+    }
+  }
+  return $common
+}
+
+# Delay buffers for each subtree's steps, with the common ones hoisted; returns how many were added.
+proc delay_subtrees {subtrees target} {
+  global block clock_delay_step_ps
+  set steps [dict create]
+  set groups [dict create]
+  foreach entry $subtrees {
+    lassign $entry mean count loads
+    set count [expr {int(($target - $mean) / $clock_delay_step_ps)}]
+    if {$count <= 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [string match ICG* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      dict set steps [lindex $loads 0] $count
+    } else {
+      dict set groups [[[lindex $loads 0] getNet] getName] [list $count $loads]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match *_clk_tap* [$inst getName]]} {
+      set iterm [$inst findITerm A]
+      dict set steps $iterm [hoist [[$inst findITerm Y] getNet]]
+    }
+  }
+  set added 0
+  dict for {iterm count} $steps {
+    if {$count > 0} {
+      delay_loads [list $iterm] $count
+      incr added $count
+    }
+  }
+  dict for {name entry} $groups {
+    lassign $entry count loads
+    if {$count > 0} {
+      delay_loads $loads $count
+      incr added $count
+    }
+  }
+  return $added
 }
 
 # The tree builder leaves some leaf nets long enough for a slow edge at their far registers. Each such net gets a
@@ -490,15 +621,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set subtrees [subtree_latencies $slow_corner]
   set means [lmap entry $subtrees {lindex $entry 0}]
   set target [tcl::mathfunc::max {*}$means]
-  set added 0
-  foreach entry $subtrees {
-    lassign $entry mean count loads
-    set count [expr {int(($target - $mean) / $clock_delay_step_ps)}]
-    if {$count > 0} {
-      delay_loads $loads $count
-      incr added $count
+  if {$pass == 0} {
+    foreach entry [lrange [lsort -real -decreasing -index 0 $subtrees] 0 4] {
+      puts [format "latest subtree: %.1f ps, %d registers, at %s" {*}[lrange $entry 0 1] \
+        [[[lindex [lindex $entry 2] 0] getInst] getName]]
     }
   }
+  set added [delay_subtrees $subtrees $target]
   puts [format "clock balance pass %d: %d subtrees from %.1f to %.1f ps, %d delay buffers added" $pass \
     [llength $subtrees] [tcl::mathfunc::min {*}$means] $target $added]
   if {$added == 0} {

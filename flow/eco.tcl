@@ -127,8 +127,10 @@ proc subtree_top {iterm} {
         set top [$driver findITerm A]
       }
     }
+    # An ungated register is a subtree of its own, grouped with the others on its net: the top of its branch of the
+    # tree can be a delay buffer that the gated subtrees below the branch share.
     if {[string match *_clk_tap* [$inst getName]]} {
-      return $load
+      return $iterm
     }
     set load [$inst findITerm A]
   }
@@ -210,7 +212,7 @@ dict for {top latencies} $subtrees {
     incr removed
   }
 }
-# registers straight on the net of a tap get their delay buffers as one group
+# ungated registers that share a net get their delay buffers as one group
 dict for {name loads} $direct {
   set latencies [dict get $direct_latencies $name]
   set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
@@ -219,7 +221,8 @@ dict for {name loads} $direct {
   set box [[lindex $loads 0] getBBox]
   for {set i 0} {$i < $steps} {incr i} {
     set name clock_balance_${eco_round}_[incr delay_count]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
+    set cell [expr {$i == $steps - 1 && [llength $loads] > 1 ? $clock_delay_drive_cell : $clock_delay_cell}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
