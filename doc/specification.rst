@@ -1545,6 +1545,17 @@ and between an output port and any load inside. The ECO repairs slew with ``scan
 free, since the gates' clones joined the ``scan_en`` nets after the placement stage's
 repair and left test-enable pins at up to 531 ps in r14, against the 320 ps limit.
 
+Before each detailed route, the ECO also routes again, from its global route, every net
+whose kept route ends on a gcell line that crosses one of its cell pins while each access
+point of that pin lies on the other side of the line. The detailed router finds such a
+pin through the route's end when it works the region on the near side of the line, but
+takes the pin's access points only from inside that region, and stops (DRT-1231). In
+r22 and r23 the first round stopped so three times, at SE and SI pins of scan flops
+that the ECO had not touched, which are about 1 um wide with one access point, and
+routed only at its fourth attempt. On r23's round-1 database the pass reroutes 47 nets
+and the first attempt routes with no violation. ``flow/eco.sh`` still reroutes the net
+of any pin that the router names and tries again, up to four attempts.
+
 ``scan_in[7]`` is timed from the ``axi_clk`` mean in both modes, since scan shift
 defines the test clock at each clock pin (section Clock pins and skew). Up to release
 1.0 scan shift timed it from the mean of both clocks, and the hold repairs after global
