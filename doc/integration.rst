@@ -776,7 +776,10 @@ files with the ones just built. The netlist, SPEF, GDS and SDC are build product
      - Abstract with the signal pins on M4 and M5, the ``VDD`` and ``VSS`` pins on the
        M9 straps, and M1 to M8 obstructed over the whole block. It states
        ``SYMMETRY X Y``, so a placer that reads it offers R0, MX, MY and R180, the
-       orientations that section Outline and orientation allows, and no other.
+       orientations that section Outline and orientation allows, and no other. The
+       ``core_clk`` and ``axi_clk`` pins state ``USE CLOCK``, so that the chip's router
+       and checks treat them as clock pins; every other signal pin states
+       ``USE SIGNAL``.
    * - ``ludlow_dpd_SS.lib``, ``ludlow_dpd_TT.lib``, ``ludlow_dpd_FF.lib``
      - Liberty timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
        0 C), each written in a session that holds its corner alone
@@ -788,7 +791,10 @@ files with the ones just built. The netlist, SPEF, GDS and SDC are build product
      - The constraints of each mode as the timer holds them, with the register clock
        pins that the port budgets count from written out
 
-OpenROAD's abstract writer obstructs M9 over the whole block, the supply pins included,
+OpenROAD's abstract writer gives every signal pin ``USE SIGNAL``, the two clock pins
+included, and ``flow/views.tcl`` changes those two to ``USE CLOCK`` (it fails when it finds
+either clock pin without ``USE SIGNAL``); before release 1.2 the abstract gave both clock
+pins ``USE SIGNAL``. OpenROAD's abstract writer obstructs M9 over the whole block, the supply pins included,
 which would leave the chip's grid no legal way onto them. M9 holds nothing but the supply
 pins, so ``flow/views.tcl`` removes that obstruction. M8 carries the block's own grid
 straps and the landing pads of the stacked vias under every M9 strap, so the chip must

@@ -37,6 +37,14 @@ if {$view in {func scan_shift}} {
         [string first SYMMETRY [string range $lef 0 [expr {$at - 1}]]] >= 0} {
       error "views: no single SIZE statement, or a SYMMETRY statement already, in the abstract"
     }
+    # A chip's router and its checks treat a pin as a clock pin, with the clock's routing rules, only where the
+    # abstract says USE CLOCK; the writer gives every pin USE SIGNAL.
+    foreach clock {core_clk axi_clk} {
+      if {[regsub "\n( *)PIN $clock\n( *)DIRECTION INPUT ;\n( *)USE SIGNAL ;\n" $head \
+          "\n\\1PIN $clock\n\\2DIRECTION INPUT ;\n\\3USE CLOCK ;\n" head] != 1} {
+        error "views: no input pin $clock of USE SIGNAL in the abstract"
+      }
+    }
     set file [open $out/$design.lef w]
     puts -nonewline $file "# $header\n$head$obstructions"
     close $file
