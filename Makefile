@@ -24,7 +24,7 @@ SDC = constraints/func.sdc constraints/scan_shift.sdc constraints/environment.sd
 SIGNOFF = signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
 .PHONY: all synth floorplan slices place repair report image checks ci-flow ci early cells clean \
-  scan cts global_route route eco final gds clocks slices-final image-final layout views views-check signoff \
+  scan cts global_route route eco final gds clocks crossings slices-final image-final layout views views-check signoff \
   views-commit scan-shift reset-x slvt-final scan-shift-cut reset-x-lost-reset clocks-late-sram
 
 all: report image
@@ -106,6 +106,25 @@ clocks: final
 	done; \
 	exit $$status
 
+# paths between the two clocks of each mode, per direction and check, at each corner; fails when it cannot read a
+# clock pair, mode or corner (six runs side by side, two threads each)
+REPORT_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+crossings: final
+	@status=0; pids=""; \
+	for mode in func scan_shift; do for corner in WC TC BC; do \
+	  rm -f $(BUILD)/final_crossings_$${mode}_$$corner.txt; \
+	  env CORNER=$$corner MODE=$$mode DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
+	    $(REPORT_OPENROAD) flow/checks/crossings.tcl > $(BUILD)/final_crossings_$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func scan_shift; do for corner in WC TC BC; do \
+	  grep -h "crossings FAILED" $(BUILD)/final_crossings_$${mode}_$$corner.log; \
+	  cat $(BUILD)/final_crossings_$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	[ $$status = 0 ] || echo "crossings FAILED"; \
+	exit $$status
+
 # fails when a scripted register lies farther from its site than the bound
 slices-final: final
 	@$(RUN) displacement-final "$(BUILD)/final.odb $(BUILD)/slices.txt flow/displacement.tcl" "$(BUILD)/final_displacement.txt" \
@@ -180,11 +199,11 @@ views-commit: views
 	done
 	@ls -l views
 
-# The own checks (clock rules, slice report, scan shift, four-state reset, SLVT share, Liberty views against the flat
-# timing) and the sign-off command all run, and the target fails at the end if any of them failed.
+# The own checks (clock rules, crossing report, slice report, scan shift, four-state reset, SLVT share, Liberty views
+# against the flat timing) and the sign-off command all run, and the target fails at the end if any of them failed.
 signoff: layout views
 	@status=0; \
-	for check in clocks slices-final scan-shift reset-x slvt-final views-check; do \
+	for check in clocks crossings slices-final scan-shift reset-x slvt-final views-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \

@@ -81,6 +81,13 @@ says = "clocks FAILED: u_memories.u_capture.u_ram leads the core_clk mean by"
 needs = ["build/ludlow_dpd/final.odb", "build/ludlow_dpd/final.spef"]
 
 [[fault]]
+name = "cut_axi_clock"
+build = "env DATABASE=build/ludlow_dpd/final.odb OUTPUT=build/ludlow_dpd/final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/cut_axi_clock.tcl"
+command = "env BUILD_DIR=build/ludlow_dpd CORNER=TC MODE=func DATABASE=build/ludlow_dpd/final.odb SPEF=build/ludlow_dpd/final.spef openroad -no_init -no_splash -threads 1 -exit flow/checks/crossings.tcl"
+says = "crossings FAILED: no setup path from core_clk to axi_clk in mode func at TC"
+needs = ["build/ludlow_dpd/final.odb", "build/ludlow_dpd/final.spef"]
+
+[[fault]]
 name = "slvt_share"
 build = "env DATABASE=build/ludlow_dpd/final.odb OUTPUT=build/ludlow_dpd/final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/slvt_swap.tcl"
 command = "make -o final slvt-final THREADS=1"
