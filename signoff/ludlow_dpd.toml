@@ -39,6 +39,13 @@ reason = "scan flops replace the plain ones after synthesis, and the chains are 
 [power]
 workload = "test=workload"
 
+# Standard-cell power on the workload at the typical corner, the macros' figure left out: at least 10% below release
+# 1.1, whose run r23 gave 66.903 mW in all less 37.928 mW of macros, 28.974 mW.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 26.07
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
