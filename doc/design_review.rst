@@ -285,3 +285,31 @@ The RTL, the testbench and the layout runs left these weaknesses, which are kept
      - Run r21, the sign-off timing of the release 1.0 database with the new
        constraints, and sign-off runs r22 and r23 (*r21 to r23: A 20 ps skew between
        the two clock pins, and release 1.1*).
+   * - I7
+     - Release 1.1 draws 29.0 mW of standard-cell power on the workload at TT (r23,
+       estimate), 9.0 mW of it in the clock network: every subtree of the tree carried
+       its own delay buffers, 1,347 ``BUFx4f_ASAP7_75t_L`` that drew 4.5 mW, although
+       the gates below one leaf buffer shared most of their steps, and every buffer of
+       the trees below the taps was ``BUFx12f_ASAP7_75t_L`` (2.6 mW) where most drive a
+       few clock gates close by.
+     - medium
+     - The balance puts the delay steps that all subtrees below a net need once ahead of
+       the net's driver, the delay buffer is ``BUFx2_ASAP7_75t_L`` (21 ps a step at SS),
+       and every tree buffer starts at ``BUFx4f_ASAP7_75t_L`` and moves up only while a
+       pin of its net sees an edge slower than 45 ps at the slow corner
+       (*Ludlow-DPD specification*, section Clock structure). The sign-off
+       configuration holds standard-cell power (``power_mw`` less ``macro_power_mw``) to
+       at most 26.07 mW, 90% of r23's.
+     - The goal ``standard_cell_power_mw`` in sign-off runs r24 and r25 (*r24 and r25:
+       Standard-cell and clock power, and release 1.2*).
+   * - I8
+     - The ECO's first detailed route stopped three times on DRT-1231 in r22 and r23,
+       at SE and SI pins of scan flops that the ECO had not touched, and routed only at
+       the fourth and last attempt that ``flow/eco.sh`` allows.
+     - low
+     - Before each detailed route the ECO routes again, from its global route, every
+       kept net whose route ends on a gcell line across one of its cell pins with each
+       access point of that pin on the other side of the line (*Ludlow-DPD
+       specification*, section Routed timing). The retry stays as a fallback.
+     - r23's round-1 ECO database routed at its first attempt with the pass (47 nets);
+       r24 and r25 routed both rounds at their first attempt.

@@ -381,7 +381,7 @@ point of its tree with matched branches. Both constraint files carry the skew as
 inter-clock uncertainty in both directions, for setup and for hold, on top of each
 clock's own uncertainty, and the block is signed off with it.
 
-.. list-table:: Worst slack of the paths between the clocks with the 20 ps skew in, r22 sign-off (``signoff/record/timing``), in ps
+.. list-table:: Worst slack of the paths between the clocks with the 20 ps skew in, r24 (``make crossings``), in ps
    :header-rows: 1
    :widths: 28 12 15 15 15 15
 
@@ -393,28 +393,35 @@ clock's own uncertainty, and the block is signed off with it.
      - Endpoints
    * - ``core_clk`` to ``axi_clk``
      - setup
-     - +333.0
-     - +453.9
-     - +519.3
+     - +351.0
+     - +467.3
+     - +530.6
      - 42
    * - ``core_clk`` to ``axi_clk``
      - hold
-     - +21.7
-     - +11.3
-     - +8.2
+     - +24.4
+     - +13.9
+     - +8.3
      - 42
    * - ``axi_clk`` to ``core_clk``
      - setup
-     - +40.1
-     - +218.4
-     - +315.7
+     - +61.7
+     - +229.7
+     - +325.7
      - 533
    * - ``axi_clk`` to ``core_clk``
      - hold
-     - +64.3
-     - +31.1
-     - +8.4
+     - +62.2
+     - +32.1
+     - +8.7
      - 533
+
+``make crossings`` (``flow/checks/crossings.tcl``, run by ``make signoff``) makes the
+table: it times the final database with its extracted parasitics, one mode and corner a
+run, with the clock gates timed open as sign-off times them, and lists for each
+direction and check the endpoints and the worst path. It fails when it cannot read a
+clock of the pair, a mode or a corner. Release 1.1's figures (r22) came from an
+uncommitted script of the same kind.
 
 The worst setup from ``axi_clk`` to ``core_clk`` runs from ``u_core_reset.rst_n`` to the
 ``ce_in`` pin of an SRAM at every corner, so those three figures are estimates. Scan shift
