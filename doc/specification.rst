@@ -1200,8 +1200,8 @@ that it needs beyond them, from the leaves up to the taps and no further, since 
 net also feeds the SRAM clocks. A gate's own delay buffers stand ahead of its clock
 pin, since a delay buffer at its output would drive all of its registers. In r23 every
 subtree carried its own steps: 1,277 delay buffers fed the 486 gates, 2.6 to a gate,
-and the 1,347 delay buffers drew 4.5 mW at the typical corner, where the gates below
-one leaf buffer needed from 1 to 9 steps in common. The delay buffer is
+and the 1,347 delay buffers drew 4.5 mW at the typical corner, although the gates
+below one leaf buffer shared most of their steps. The delay buffer is
 ``BUFx2_ASAP7_75t_L``, which needs half the internal energy and half the input
 capacitance of ``BUFx4f_ASAP7_75t_L`` for about the same delay into its own kind, about
 21 ps a step at the slow corner; the last buffer of a series that drives several

@@ -209,6 +209,26 @@ area without taps and macros.
      - 0 router, 0 deck markers beyond a stock block's
      - 52,823
      - 7,677 um2
+   * - r24
+     - the flow of b38cbb4 from r23's scan database
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off with --record: SIGNOFF PASS
+     - +12.2 ps
+     - 0
+     - +15.8 ps SS, +8.0 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 51,670
+     - 7,509 um2
+   * - r25
+     - commit b38cbb4 from a clean checkout
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off and --release: SIGNOFF PASS
+     - +12.2 ps
+     - 0
+     - +15.8 ps SS, +8.0 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 51,670
+     - 7,509 um2
 
 r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
 clock report with its rules and the slice report beside the other own scripts. Every
@@ -232,3 +252,6 @@ database.
 r21 to r23 are recorded in *r21 to r23: A 20 ps skew between the two clock pins, and
 release 1.1*. r21 timed the release 1.0 database with the new constraints before any
 fix.
+
+r24 and r25 are recorded in *r24 and r25: Standard-cell and clock power, and release
+1.2*. The clock-tree trials before r24 were judged by estimates and not routed.

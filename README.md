@@ -7,7 +7,7 @@ envelope, and adapts the coefficients by LMS from the combined feedback of the
 observation receiver. The block is hardened as one flat ASAP7 macro, `ludlow_dpd`, at
 1228.8 MHz with six SRAM macros, and the transmitter chip places eight copies.
 
-![Routed layout of r23](runs/r23_final.png)
+![Routed layout of r25](runs/r25_final.png)
 
 The design is described in the *Ludlow-DPD specification*, its ports and registers in
 *Ludlow-DPD interface*, the chip team's view in *Ludlow-DPD integration notes*, the
@@ -16,36 +16,37 @@ protocol checks in *Ludlow-DPD protocol models* and the review findings in
 
 ## Targets and results
 
-Every figure is from run r23, a clean-checkout `make signoff` of commit 564bc10 (release
-1.1), which ended with SIGNOFF PASS, and from the `--release` run of `signoff` on the same
-build (`runs/r21_r23_pin_skew.rst`). Release 1.0's figures are in
-`runs/r18_r20_end_straps.rst`.
+Every figure is from run r25, a clean-checkout `make signoff` of commit b38cbb4 (release
+1.2), which ended with SIGNOFF PASS, and from the `--release` run of `signoff` on the same
+build (`runs/r24_r25_power.rst`). Release 1.1's figures are in `runs/r21_r23_pin_skew.rst`
+and release 1.0's in `runs/r18_r20_end_straps.rst`.
 
-| Target | Specification | r23 |
+| Target | Specification | r25 |
 |---|---|---|
 | Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +12.2 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +20.1 ps SS, +11.3 ps TT, +6.9 ps FF, the same in func and scan shift, with the pin skew in |
-| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +8.2 ps or more (FF), setup +40.1 ps or more (SS, an SRAM path, estimate) |
-| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 7.5 ps of the mean (sign-off, SS) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +15.8 ps SS, +11.8 ps TT, +8.0 ps FF, the same in func and scan shift, with the pin skew in |
+| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +8.3 ps or more (FF), setup +61.7 ps or more (SS, an SRAM path, estimate) |
+| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 10.2 ps of the mean (sign-off, SS) |
 | Latency, both outputs | <= 17 cycles, equal | 12 and 12 |
 | Forward throughput | 1 sample per cycle | 1.0 |
 | Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 |
-| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 52,823 cells |
-| SLVT share | <= 25% of cells | 1.82% (964 cells) |
+| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 51,670 cells |
+| SLVT share | <= 25% of cells | 1.83% (946 cells) |
 | Starting utilization | 54% on a 2:1 outline | 54.19% (53.8% of cells and macros before the taps) |
 | Die area | <= 29,002 um² (240.840 x 120.420 um) | 29,001.95 um² |
 | Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7, grid on M1, M2, M8, M9 |
-| Static IR drop | <= 3% per rail | 0.76% VDD, 0.74% VSS (estimate) |
-| Slice registers | <= 2 um from site after routing | 1.377 um |
-| Clock-pin slew at TT | <= 60 ps | 37.1 ps |
-| axi_clk to core_clk mean | within 30 ps at every corner | -0.3 / -5.6 / -10.0 ps (WC / TC / BC) |
-| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 49.8 to 56.0 ps (estimate) |
+| Static IR drop | <= 3% per rail | 0.57% VDD, 0.56% VSS (estimate) |
+| Slice registers | <= 2 um from site after routing | 1.454 um |
+| Clock-pin slew at TT | <= 60 ps | 37.4 ps |
+| axi_clk to core_clk mean | within 30 ps at every corner | +11.1 / +2.1 / -3.7 ps (WC / TC / BC) |
+| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 54.8 to 64.7 ps (estimate) |
+| Standard-cell power on the workload at TT (release 1.2 goal) | at most 26.07 mW, 90% of release 1.1's 28.974 mW | 24.503 mW, 62.431 mW with the SRAMs (estimate) |
 | DRC, LVS, router | no marker beyond a stock block's | 0 |
 | Scan shift, eight chains | every chain flushes | 793 x 6, 792 and 105 flops |
 | Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist |
 | Liberty views against the flat timing | within 10 ps at SS, TT and FF | within 0.05 ps at every corner |
 
-Power (66.9 mW on the workload), the drop and every path through an SRAM rest on the
+Power (62.4 mW on the workload), the drop and every path through an SRAM rest on the
 typical-only SRAM views and are estimates.
 
 The RTL was frozen at commit 3f5abc0 (*Ludlow-DPD specification*, section RTL
@@ -64,7 +65,59 @@ nearest strap lay 7.8 to 9.3 um inside, which took the worst drop from 1.61% to 
 (*Ludlow-DPD specification*, section Routing and power). Against r20, the constraints
 allow a skew of up to 20 ps between the two clock pins in both modes, and the flow's
 hold repairs buffer the crossing paths that it reached (*Ludlow-DPD specification*,
-section Clock pins and skew).
+section Clock pins and skew). Against r23, the clock tree puts each delay step that
+several subtrees need once ahead of their common driver, delays in `BUFx2_ASAP7_75t_L`
+and sizes its buffers to their loads, which took the standard cells from 28.974 to
+24.503 mW on the workload (*Ludlow-DPD specification*, section Clock structure).
+
+## Release 1.2
+
+Release 1.2 is the build of run r25, a clean-checkout `make signoff` of commit b38cbb4,
+which ended with SIGNOFF PASS, every own script and the power goal passing. On the same
+build, `signoff run signoff/ludlow_dpd.toml --release` ended with SIGNOFF PASS (31 passed;
+frozen, antenna and levels not applicable). Every stage database of r25, the final DEF and
+the netlist are byte for byte those of run r24, whose `--record` run renewed
+`runs/signoff.csv`, and the GDS differs from r24's only in its time stamps. The commits after b38cbb4 add the run record, the pictures and the documents, and
+change no stage's input.
+
+What changed against release 1.1:
+
+- Clock power: the tree's balance pass puts the delay steps that all subtrees below a
+  net need once ahead of the net's driver, the delay buffer is `BUFx2_ASAP7_75t_L` (21 ps
+  a step at SS), and each tree buffer below the taps is the smallest of
+  `BUFx4f_ASAP7_75t_L`, `BUFx6f_ASAP7_75t_L` and `BUFx12f_ASAP7_75t_L` that keeps its
+  pins' edges under 45 ps at SS. Delay buffers fell from 1,347 to 448 and from 4.46 to
+  0.94 mW, tree buffers from 2.64 to 1.72 mW, and the standard cells from 28.974 to
+  24.503 mW (-15.4%, estimate), against the goal of at most 26.07 mW that the sign-off
+  configuration now carries. Total power on the workload is 62.4 mW (estimate), 499.4 mW
+  for eight copies. Hold buffers fell from 2,117 to 1,855 and cells from 52,823 to
+  51,670. No RTL and no constraint changed, and every release 1.1 figure holds (review
+  row I7, `runs/r24_r25_power.rst`).
+- The ECO routes at its first attempt: before each detailed route it routes again every
+  kept net whose route ends on a gcell line across one of its pins with the pin's access
+  points on the other side, the configuration that stopped release 1.1's first round
+  three times on DRT-1231 (review row I8).
+- The views: the LEF gives `core_clk` and `axi_clk` `USE CLOCK`, and the Liberty views
+  are renewed.
+- `make crossings` (run by `make signoff`) reports the paths between the two clocks per
+  direction, check, mode and corner, and the integration notes' table comes from it.
+- `scripts/power_groups.py` and `scripts/power_estimate.tcl` break sign-off's power down
+  by group and estimate a stage's database on an earlier run's workload.
+
+What release 1.2 leaves open:
+
+- Power, the static drop, the SRAM clock lead and every path through an SRAM rest on
+  the typical-only SRAM views and are estimates.
+- Review rows I1 and I2 (the reset windows at the slave) remain listed misses, and
+  mutant 96 survives and mutant 14 cannot be caught at M = 2, as in release 1.1.
+- Power recovery on the logic and register clocking in the RTL were not tried. The
+  registers (6.6 mW) and the forward path's logic now carry most of the standard-cell
+  power.
+- The `core_clk` spread grew from 42.5 to 49.7 ps at WC with the coarser delay step,
+  inside every rule.
+- The views carry no arc between the two clock pins, so the chip checks the skew between
+  them itself. No mirrored copy of the block has been placed, routed or checked, and the
+  chip's flat timing of eight copies has not been run.
 
 ## Release 1.1
 
@@ -192,7 +245,8 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make model` | the Murphi models (outside CI) |
 | `make views` | the hand-off views in `build/ludlow_dpd/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
 | `make views-check` | each Liberty view against the flat timing of the final database at its corner |
+| `make crossings` | the paths between the two clocks, per direction and check, in both modes at WC, TC and BC |
 | `make views-commit` | copies the LEF and Liberty views into `views/` |
-| `make signoff` | every stage to GDS, the views, the own scan shift, reset, SLVT, slice and clock scripts, and the full `signoff` run |
+| `make signoff` | every stage to GDS, the views, the own scan shift, reset, SLVT, slice, clock and crossing scripts, and the full `signoff` run |
 
 `.ci/run` installs what it needs and runs `make ci`. Build products go to `build/`.
