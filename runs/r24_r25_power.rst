@@ -122,15 +122,16 @@ one net. Each tree buffer starts at ``BUFx4f_ASAP7_75t_L`` and moves up while a 
 net sees an edge slower than 45 ps at the slow corner: 168 of the 203 stayed there, 21
 moved to ``BUFx6f_ASAP7_75t_L`` and 14 to ``BUFx12f_ASAP7_75t_L``. ``BUFx2_ASAP7_75t_L`` is
 21 ps a step at the slow corner against the 16 ps that the pass had assumed, so the first
-try overshot: the latest subtree rose from 324 to 360 ps in four passes, and the pass
-added 1,018 buffers. At a 21 ps step (12 ps at the fast corner for the SRAM clocks) the
+try overshot: the latest subtree rose from 324 to 360 ps in four passes, and the tree
+stage ended with 1,018 delay buffers. At a 21 ps step (12 ps at the fast corner for the SRAM clocks) the
 pass added 369 buffers, and the subtrees ended between 299 and 323 ps at the slow
 corner. The ECO groups ungated registers by their net too, so that it never takes delay
 from the top of a branch that the gates below share (*Ludlow-DPD specification*,
 section Clock structure).
 
-On the global routes r24 estimated 24.74 mW against 29.42 mW for r23, with setup and hold
-at the flow's margins (+10.0 and +5.0 ps) as in r23, so it went on to detailed routing.
+On its global-route database (wires still from placement estimates) r24 came to
+24.74 mW against 29.42 mW for r23's, with setup and hold at the flow's margins (+10.0
+and +5.0 ps) as in r23, so it went on to detailed routing.
 
 Results
 -------
