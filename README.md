@@ -77,8 +77,9 @@ which ended with SIGNOFF PASS, every own script and the power goal passing. On t
 build, `signoff run signoff/ludlow_dpd.toml --release` ended with SIGNOFF PASS (31 passed;
 frozen, antenna and levels not applicable). Every stage database of r25, the final DEF and
 the netlist are byte for byte those of run r24, whose `--record` run renewed
-`runs/signoff.csv`, and the GDS differs from r24's only in its time stamps. The commits after b38cbb4 add the run record, the pictures and the documents, and
-change no stage's input.
+`runs/signoff.csv`, and the GDS differs from r24's only in its time stamps. The commits
+after b38cbb4 add the run record, the pictures and the documents, and change no stage's
+input.
 
 What changed against release 1.1:
 
