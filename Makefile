@@ -24,7 +24,7 @@ SDC = constraints/func.sdc constraints/scan_shift.sdc constraints/environment.sd
 SIGNOFF = signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
 .PHONY: all synth floorplan slices place repair report image checks ci-flow ci early cells clean \
-  scan cts global_route route eco final gds clocks crossings slices-final image-final layout views views-check signoff \
+  scan cts global_route route eco final gds clocks crossings slices-final spares image-final layout views views-check signoff \
   views-commit scan-shift reset-x slvt-final scan-shift-cut reset-x-lost-reset clocks-late-sram
 
 all: report image
@@ -45,7 +45,7 @@ slices: floorplan
 	  $(OPENROAD) flow/slices.tcl
 
 place: slices
-	@$(RUN) place "$(BUILD)/slices.odb flow/place.tcl $(SDC) $(COMMON)" "$(BUILD)/place.odb" $(OPENROAD) flow/place.tcl
+	@$(RUN) place "$(BUILD)/slices.odb flow/place.tcl flow/spares.tcl $(SDC) $(COMMON)" "$(BUILD)/place.odb $(BUILD)/spare_clusters.txt" $(OPENROAD) flow/place.tcl
 
 repair: place
 	@$(RUN) repair "$(BUILD)/place.odb flow/repair.tcl $(SDC) $(COMMON)" "$(BUILD)/repair.odb" $(OPENROAD) flow/repair.tcl
@@ -125,6 +125,11 @@ crossings: final
 	[ $$status = 0 ] || echo "crossings FAILED"; \
 	exit $$status
 
+# spare cells on the final database: by type and cluster, the largest distance from a standard cell to a cluster,
+# ties, open outputs, scan chains and what lies within reach of each control unit; fails on a broken rule
+spares: final
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/checks/spares.tcl
+
 # fails when a scripted register lies farther from its site than the bound
 slices-final: final
 	@$(RUN) displacement-final "$(BUILD)/final.odb $(BUILD)/slices.txt flow/displacement.tcl" "$(BUILD)/final_displacement.txt" \
@@ -135,6 +140,8 @@ slices-final: final
 image-final: final
 	@$(RUN) image-final "$(BUILD)/final.odb flow/image.tcl flow/image_route.tcl" "$(BUILD)/final.png $(BUILD)/final_clock.png" \
 	  env DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/image_route.tcl
+	@$(RUN) image-spares "$(BUILD)/final.odb flow/image_spares.tcl" "$(BUILD)/final_spares.png" \
+	  env DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/image_spares.tcl
 
 layout: gds image-final
 
@@ -199,11 +206,11 @@ views-commit: views
 	done
 	@ls -l views
 
-# The own checks (clock rules, crossing report, slice report, scan shift, four-state reset, SLVT share, Liberty views
-# against the flat timing) and the sign-off command all run, and the target fails at the end if any of them failed.
+# The own checks (clock rules, crossing report, slice report, spare cells, scan shift, four-state reset, SLVT share,
+# Liberty views against the flat timing) and the sign-off command all run, and the target fails at the end if any of them failed.
 signoff: layout views
 	@status=0; \
-	for check in clocks crossings slices-final scan-shift reset-x slvt-final views-check; do \
+	for check in clocks crossings slices-final spares scan-shift reset-x slvt-final views-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \

@@ -17,8 +17,8 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
 detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 

@@ -48,6 +48,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  # Spare flops join no chain (flow/spares.tcl ties their pins); make spares checks them.
+  if {[string match spare_* $name]} {
+    continue
+  }
   dict lappend flops [clock_root [[$inst findITerm CLK] getNet]] $name
   lassign [$inst getLocation] x y
   dict set location $name [list [um $x] [um $y]]

@@ -74,6 +74,33 @@ set end_strap_spacing 1.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_SL}
 set place_density 0.62
 set cell_padding 1
+# tie cells stand within this distance of each input that they hold (repair_tie_fanout and the spares)
+set tie_separation 2.0
+
+# spare cells (flow/spares.tcl; specification, section Spare cells): the mix in every cluster, the dense mix added where
+# the logic around the cluster is denser than the core's mean; clusters on a square grid no coarser than the pitch,
+# and more until every row lies within spare_reach of a cluster centre (the rule's 20 um less a margin); a cluster
+# takes three rows, four with the dense mix
+set spare_mix {INVx1 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x2 1 XNOR2x2 1 BUFx2 1 SDFHx1 2}
+set spare_dense_mix {INVx1 1 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 SDFHx1 1}
+set spare_vt L
+set spare_pitch 18.0
+set spare_reach 18.0
+set spare_limit 20.0
+set spare_rows {3 4}
+set spare_tie_separation $tie_separation
+# gap to the fixed cells (taps, slice registers) and other clusters
+set spare_clearance 0.054
+# control units whose registers and clock gates the spare report measures reach from (flow/checks/spares.tcl)
+set spare_units {
+  register_file {u_registers.*}
+  axi_slave {u_axi.* u_axi_reset.*}
+  engine_control {u_engine.schedule* u_engine.window* u_engine.step_setting* u_engine.count* u_engine.pass_*
+    u_engine.add_field* u_engine.last_index* u_engine.align_setting* u_engine.*_load* u_engine.update_start*
+    u_engine.drive_shift* u_engine.control_* u_engine.setting*}
+  forward_control {u_forward.tx_valid* u_forward.fb_valid* u_forward.carrier_bank* u_forward.peaking_bank*
+    u_forward.*result_valid*}
+}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 

@@ -21,7 +21,8 @@ cell_models "$work/cells.v"
 # Every scan flop of the netlist must stand in one of the reported chains.
 lengths=$(awk '$1 ~ /^[0-9]+$/ {printf "+length%s=%s ", $1, $3}' "$report")
 chained=$(awk '$1 ~ /^[0-9]+$/ {total += $3} END {print total + 0}' "$report")
-flops=$(grep -c '^ *SDFH' "$work/netlist.v" || true)
+# Spare flops (flow/spares.tcl) join no chain; make spares checks that they are tied and outside every chain.
+flops=$(grep '^ *SDFH' "$work/netlist.v" | grep -v -c '^ *SDFH[^ ]* *\\\?spare_' || true)
 [ "$chained" -eq "$flops" ] || fail "$flops scan flops in the netlist, $chained in the chains of $report"
 
 iverilog -g2012 -o "$work/shift.vvp" -s scan_shift_tb tests/cases/scan_shift_tb.sv tests/cases/clock_gate_cells.v \

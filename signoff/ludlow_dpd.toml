@@ -95,6 +95,13 @@ says = "crossings FAILED: no setup path from core_clk to axi_clk in mode func at
 needs = ["build/ludlow_dpd/final.odb", "build/ludlow_dpd/final.spef"]
 
 [[fault]]
+name = "untied_spare"
+build = "env DATABASE=build/ludlow_dpd/final.odb OUTPUT=build/ludlow_dpd/final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/untied_spare.tcl"
+command = "make -o final spares THREADS=1"
+says = "spares FAILED: spare_g0000_nand2x1_0/A: not on a spare tie cell (net scan_en)"
+needs = ["build/ludlow_dpd/final.odb"]
+
+[[fault]]
 name = "slvt_share"
 build = "env DATABASE=build/ludlow_dpd/final.odb OUTPUT=build/ludlow_dpd/final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/slvt_swap.tcl"
 command = "make -o final slvt-final THREADS=1"

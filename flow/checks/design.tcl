@@ -20,13 +20,49 @@ foreach line [split $messages \n] {
 
 # Unconstrained endpoints are judged in functional mode. With scan_en at 1, OpenSTA passes no edge through the clock
 # gates, so shift mode leaves the gated registers untimed here, and signoff times them.
+# The clock pins of spare flops (flow/spares.tcl) are tied low by a spare tie cell, which the timer counts as unclocked;
+# every other unclocked register pin fails.
+proc tied_spare_clock {name} {
+  global block
+  if {![regexp {^(spare_[^/]+)/CLK$} $name -> inst_name]} {
+    return 0
+  }
+  set net [[[$block findInst $inst_name] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      return [expr {[string match spare_* [$driver getName]] && [string match TIELO* [[$driver getMaster] getName]]}]
+    }
+  }
+  return 0
+}
 if {$mode eq "func"} {
   sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -loops
   set messages [sta::redirect_string_end]
-  if {[regexp {unconstrained endpoints|no clock|multiple clocks|combinational loop} $messages]} {
+  if {[regexp {unconstrained endpoints|multiple clocks|combinational loop} $messages]} {
     lappend failures "$mode check_setup:\n$messages"
   }
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock
+  set messages [sta::redirect_string_end]
+  set spare_clocks 0
+  set unclocked {}
+  foreach line [split $messages \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match Warning:* $line]} {
+      continue
+    }
+    if {[tied_spare_clock $line]} {
+      incr spare_clocks
+    } else {
+      lappend unclocked $line
+    }
+  }
+  if {[llength $unclocked] || ([regexp {unclocked} $messages] && !$spare_clocks)} {
+    lappend failures "$mode check_setup:\n$messages"
+  }
+  puts "$mode: $spare_clocks spare flop clock pins tied low, [llength $unclocked] other unclocked register pins"
 }
 
 # macros: fixed, inside the core, clear of each other, pins on their tracks

@@ -238,13 +238,37 @@ proc source_net {net} {
   }
   return $net
 }
+# A spare flop (flow/spares.tcl) stays out of the chains with its data, scan and clock pins on a spare tie cell.
+proc spare_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+      return [expr {[string match spare_* [$driver getName]] && [string match TIELO* [[$driver getMaster] getName]]}]
+    }
+  }
+  return 0
+}
 set scan_enable [$block findNet scan_en]
 set flops 0
 set own 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
     fail "scan: [$inst getName] is a plain flop"
+  }
+  if {[string match spare_* [$inst getName]] && [string match SDF* $master]} {
+    foreach pin {CLK D SE SI} {
+      if {![spare_tied [$inst findITerm $pin]]} {
+        fail "scan: spare flop [$inst getName]/$pin is not on a spare tie cell"
+      }
+    }
+    incr spare_flops
+    continue
   }
   if {[string match SDF* $master] || [string match ICG* $master]} {
     if {[source_net [[$inst findITerm SE] getNet]] ne $scan_enable} {
@@ -258,6 +282,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "spare flops outside the chains, tied: $spare_flops"
 if {$own == $flops} {
   puts "note: the chains are not stitched yet ($flops scan flops with SI on their own QN)"
 } elseif {$own} {
