@@ -192,17 +192,45 @@ if {$in_chain} {
 }
 
 # the largest distance from a standard cell (fill and spares aside, taps included) to its nearest cluster centre
-set centres [dict values $clusters]
+# and the fewest spare gates and flops that the clusters within the limit of one cell hold
+set cluster_gates [dict create]
+set cluster_flops [dict create]
+foreach cluster [dict keys $clusters] {
+  dict set cluster_gates $cluster 0
+  dict set cluster_flops $cluster 0
+}
+foreach inst $spares {
+  regexp {^spare_([^_]+)_} [$inst getName] -> cluster
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict incr cluster_flops $cluster
+  } else {
+    dict incr cluster_gates $cluster
+  }
+}
 set worst 0.0
 set worst_cell ""
+set fewest_gates 1000000
+set fewest_flops 1000000
+set fewest_cell ""
 foreach inst $others {
   set here [centre [$inst getBBox]]
   set nearest 1e9
-  foreach point $centres {
+  set gates 0
+  set flops_near 0
+  dict for {cluster point} $clusters {
     set d [manhattan $here $point]
     if {$d < $nearest} {
       set nearest $d
     }
+    if {$d <= $spare_limit} {
+      incr gates [dict get $cluster_gates $cluster]
+      incr flops_near [dict get $cluster_flops $cluster]
+    }
+  }
+  if {$gates < $fewest_gates || ($gates == $fewest_gates && $flops_near < $fewest_flops)} {
+    set fewest_gates $gates
+    set fewest_flops $flops_near
+    set fewest_cell [$inst getName]
   }
   if {$nearest > $worst} {
     set worst $nearest
@@ -268,6 +296,8 @@ if {[llength $row]} {
 }
 line [format "largest distance from a standard cell to its nearest cluster centre: %.2f um (%s), limit %.1f um" \
   $worst $worst_cell $spare_limit]
+line [format "fewest spares within %.1f um of one standard cell: %d gates and %d flops (%s)" $spare_limit $fewest_gates \
+  $fewest_flops $fewest_cell]
 line [format "%d spare inputs, each on a spare tie cell; farthest %.3f um from its tie (%s), separation %.1f um" \
   $inputs $tie_worst $tie_worst_pin $tie_separation]
 line "$flops spare flops, $in_chain in a scan chain, $flops_dont_touch dont_touch; every spare gate and tie dont_touch"
