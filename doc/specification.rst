@@ -1115,6 +1115,254 @@ displacement. In the first placement run the script placed 3,274 registers, and 
 largest displacement after repair was 1.35 um. In the routed runs r06 to r08 the
 largest displacement was 1.350 um, and no register exceeded the bound.
 
+Spare cells
+===========
+
+Release 1.3 places spare gates and flip-flops throughout the standard-cell area, so that
+a late fix of the size that a functional change takes (about 40 gates and 8 flip-flops
+inside one unit) can be made in the metal layers alone, with the base layers of all
+eight copies unchanged. The spares are created by the flow from committed settings on
+every build; ``make spares`` checks them on the final database.
+
+Mix
+---
+
+The mix is chosen from the cells that the control logic uses. ``scripts/control_cells.tcl``
+counts, on a final database, the cells in the fan-in cones of each control unit's
+registers and clock gates, back to registers, clock gates, macros and ports. On run
+r25's final database (release 1.2) it gave:
+
+.. list-table:: Cells in the control logic of run r25, by unit
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Unit
+     - Cells
+     - Largest counts
+   * - Register file
+     - 2,026
+     - SDFHx1 431, hold buffers 231, AO222x2 192, INVx1 173, NOR2x1 141, OR2x2 135,
+       OA21x2 132, BUFx2 125, AND2x2 88, AO22x1 67, OA222x2 45, ICGx5 37, OAI21x1 35
+   * - AXI slave
+     - 567
+     - hold buffers 340, SDFHx1 104, INVx1 45, AND2x2 32, NOR2x1 9, ICGx5 7, OA21x2 6
+   * - Engine control
+     - 1,116
+     - SDFHx1 396, INVx1 243, OA222x2 57, NAND2x1 52, XNOR2x2 46, ICGx5 38, AND2x2 32,
+       NOR2x1 31, AND3x1 25, AO21x1 23, OA211x2 23, OR3x1 20, XOR2x2 19
+   * - Forward path, valid and bank select
+     - 61
+     - SDFHx1 16, hold buffers 8, AND3x1 8, NOR2x1 7, INVx1 5, BUFx2 5
+
+The units are those of ``spare_units`` in ``flow/settings.tcl``: the register file's
+registers, the AXI slave and its reset synchronisers, the engine's schedule, window,
+settings and counters, and the forward path's valid bits and bank selects. Every one of
+these cells but the hold buffers (counted apart) is LVT, except six buffers, an inverter and
+one flop in SLVT.
+
+A fix in this logic most likely needs inverters (the most used gate in every unit),
+two-input functions (NOR2, AND2, OR2 and NAND2, 566 cells), set, clear and select terms
+(AO and OA gates, above all the register file's read select), XOR and XNOR for the
+engine's counters and compares, a buffer, and flip-flops. Every cluster holds the mix,
+and a cluster in denser logic the dense mix as well:
+
+.. list-table:: Mix of one cluster
+   :header-rows: 1
+   :widths: 18 10 10 62
+
+   * - Cell
+     - Mix
+     - Dense mix
+     - Use
+   * - INVx1
+     - 2
+     - 1
+     - inversion; with NAND2 or NOR2, AND and OR
+   * - NAND2x1
+     - 2
+     - 1
+     - two-input functions; three and an inverter make a 2:1 select
+   * - NOR2x1
+     - 2
+     - 1
+     - two-input functions
+   * - AOI21x1
+     - 1
+     - 1
+     - set and clear terms (a status bit: set or kept and not cleared), AO21 with an
+       inverter
+   * - OAI21x1
+     - 1
+     - 1
+     - the dual terms, OA21 with an inverter
+   * - XOR2x2
+     - 1
+     -
+     - counters, compares, parity
+   * - XNOR2x2
+     - 1
+     -
+     - compares
+   * - BUFx2
+     - 1
+     -
+     - a repeater or a hold delay
+   * - SDFHx1
+     - 2
+     - 1
+     - a new or changed register
+   * - TIELOx1
+     - 3 to 5 per cluster
+     -
+     - ties every spare input low
+
+Drive and threshold voltage: every gate is the smallest drive that the flow may use (the
+platform's congestion list bars the xp and x1p sizes), since a spare drives a short net
+inside its unit; XOR2 and XNOR2 are x2, which the design uses and which is narrower than
+x1 (0.594 against 0.648 um). BUFx2 is the flow's smallest buffer and its clock delay cell.
+SDFHx1 is the design's register (947 of the control units' 959 flops are LVT SDFHx1). Every
+spare is LVT, the threshold of the control logic: the flow reads LVT and SLVT only, so an
+RVT spare would have no view in its timing, and SLVT is kept for paths that need it and
+counts toward the 25% share. TIELOx1 is the flow's tie cell.
+
+Clusters
+--------
+
+``flow/spares.tcl`` divides the core (232.2 by 116.1 um) into a square grid of 13 columns
+and 7 rows, 17.86 by 16.59 um, the equal parts no larger than ``spare_pitch`` = 18 um. At
+each grid point a cluster takes the nearest free place within half a pitch; 18 grid
+points over the macros find none and are dropped. The flow then samples every second
+row every 1.08 um and, while a sample lies farther than ``spare_reach`` = 18 um from every
+cluster centre, adds a cluster at the farthest one: three were added, two in the carrier
+channel beside the SRAMs (x = 130.5 um) and one at the south end of the peaking channel.
+The 2 um between the flow's 18 um and the rule's 20 um leave room for a cell centre
+between the samples. The channels beside the SRAMs, the north strip over them and the
+forward path's slice columns all hold clusters; in the channels a cluster stands
+between two slice columns.
+
+A cluster whose tile (the grid's pitch around it) holds more logic than the core's mean
+(39.7% of the row area at global placement) gets the dense mix; 53 of the 76 clusters
+do, all in the splitter, carrier and peaking regions and the north strip.
+
+.. list-table:: Spares in the plan
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Clusters
+     - 76 (73 on the grid, 3 added), 53 with the dense mix
+   * - Spare cells
+     - 1,306: 205 SDFHx1, 205 each of INVx1, NAND2x1 and NOR2x1, 129 each of AOI21x1
+       and OAI21x1, 76 each of XOR2x2, XNOR2x2 and BUFx2
+   * - Spare cell area
+     - 179.6 um², about 2.4% of the placed cells and of their area
+   * - Tie cells
+     - 281, 12.3 um²
+   * - Cells in a cluster
+     - 13 (mix) or 19 (with the dense mix) with their ties, on three rows 2.43 um wide or
+       four rows 2.59 um wide
+
+Capacity
+--------
+
+``make spares`` reports, for each control unit, the spares of the clusters within 20 um
+of the unit's registers and clock gates, and fails when a unit has fewer than 40 gates
+or 8 flip-flops in reach. In the plan (the place stage of run r26):
+
+.. list-table:: Spares within 20 um of each control unit
+   :header-rows: 1
+   :widths: 28 14 29 29
+
+   * - Unit
+     - Clusters
+     - Gates
+     - Flip-flops
+   * - Register file
+     - 29
+     - 439
+     - 82
+   * - AXI slave
+     - 5
+     - 70
+     - 13
+   * - Engine control
+     - 14
+     - 209
+     - 39
+   * - Forward path, valid and bank select
+     - 20
+     - 280
+     - 52
+
+A change of about 40 gates and 8 flip-flops inside one unit, such as a new status bit
+with its set and clear logic and its read select in the register file (a flip-flop, an
+AOI21 and an inverter for the next state and two NAND2 for the read select per bit, so
+eight bits take 8 flip-flops and 40 gates), or a changed condition in the engine's
+control (a compare of XNOR2 and NAND2 gates and a few terms), finds its cells within
+reach in every unit. Where every cell of a change must lie within 20 um of one point, the
+clusters within 20 um of any one standard cell hold at least one cluster's mix (11 gates
+and 2 flip-flops); ``make spares`` reports the fewest.
+
+Ties, outputs and names
+-----------------------
+
+Every spare input is tied low. Within each row of a cluster the cells stand in groups
+around a tie cell, no group wider on either side than the tie separation allows, so
+that every input pin lies within 2.0 um (the flow's tie separation, that of
+``repair_tie_fanout``) of its tie; ``make spares`` measures each from pin centre to pin
+centre. Every output is left open. With the inputs low, each gate's output is static.
+The spares, their tie cells and the tie nets are dont_touch, so that repair neither
+uses, sizes nor reconnects them; ``repair_tie_fanout`` passes over a dont_touch tie.
+
+Spare flip-flops have D, SE and SI tied, and join no scan chain: the scan stage leaves
+out every cell named ``spare_*``, and ``make spares`` fails on a spare flop whose SI or SE
+is not on a spare tie or whose QN drives anything. Their clock pins are tied low as well,
+and they are left off the clock tree, for three reasons: the fix that uses one decides
+which clock it needs (``core_clk`` or ``axi_clk``, and behind which clock gate), which this
+plan cannot know; on the tree, the 205 flops would add leaf wire, buffers and clock power
+every cycle and enter the tree's balance; tied, they add leakage only. The cost is that a
+metal change connects the flop's clock pin to a leaf net of the clock that it needs,
+which adds one pin's load to that net and a small shift of its arrival, which the later
+release's sign-off measures. Since they are off the tree, the flops are dont_touch too.
+Sign-off's constrained check counts no tied clock pin as a register without a clock;
+OpenSTA's check_setup lists them as unclocked, and the project's design check accepts
+exactly those pins whose driver is a spare tie cell.
+
+Names: a spare is ``spare_CLUSTER_CELL_K`` (``spare_g0703_nand2x1_1``), a tie cell
+``spare_CLUSTER_tie_K`` and its net ``spare_CLUSTER_low_K``, where CLUSTER is ``gCCRR`` for
+the grid cluster of column CC and row RR, or ``aNN`` for an added one. A [frozen] check
+of a later change names them with ``spare_*``.
+
+Where the flow creates them
+---------------------------
+
+The place stage creates the clusters right after global placement, so that each
+cluster's tile density is that of the placed logic. Each cluster takes legal sites on
+rows of the floorplan, LOCKED, at least one site clear of every fixed cell: the tap
+cells of the floorplan and the scripted slice registers, which the slices stage has
+fixed at their sites before placement. Macros and their halos hold no rows. The repair
+stage's detailed placement then legalizes the logic around the clusters. No later stage
+moves a LOCKED cell: the backend's legalization holds only the slice registers, and the
+ECO locks and frees only cells that were PLACED. The floorplan (outline, macros, regions,
+pins, grid and taps) is made before and does not change.
+
+Metal-only change
+-----------------
+
+A later release changes the function on this release's database in the metal layers
+alone. It synthesises the new RTL and compares it with the old netlist to find the
+changed registers and their fan-in cones; maps each changed cone onto spares in reach
+(``make spares`` lists them by cluster), leaving the cell types as they are; on a copy of
+the final database, clears dont_touch on the spares used, takes their inputs off their
+tie nets and connects them and the clock pins of the spare flops (to a leaf net of the
+clock that they need) in the netlist, and disconnects the logic that the change
+replaces, leaving its cells in place; routes only the changed nets, holding every other
+wire (``signoff help closing``, ECOs); and signs off with a [frozen] check whose start is
+this release's final database and whose keep names ``base_layers``, so that every cell
+stays in place and only metal and via layers differ. The changed block's GDS reaches all
+eight copies at once.
+
 Clock structure
 ===============
 

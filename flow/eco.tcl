@@ -246,6 +246,66 @@ puts [format "eco: round $eco_round, clock subtrees balanced to the core_clk mea
 # scan_en is held at 0 here, which hides the edges on its nets, and the tree stage hung the gates' clones on them.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
+
+# repair_design finds slew misses on the extracted wires but buffers by its own wire estimate (EST-0027), so a net
+# whose extracted wire breaks the slew limit while the estimate meets it keeps the miss: in r26 the 50 um net into
+# u_memories.cell_1058/B routed with 33 fF of wire (23 fF in r25) and reached 343 ps against 320. Each load pin still
+# over its limit moves behind a buffer halfway between the net's driver and the pin.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_loads [dict create]
+foreach line [split $slew_report \n] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name] || [set inst [$block findInst $inst_name]] eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict lappend slew_loads [$net getName] $iterm
+}
+set slew_buffers 0
+dict for {net_name loads} $slew_loads {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  set box [$driver getBBox]
+  set x [expr {([$box xCenter] + $x / [llength $loads]) / 2}]
+  set y [expr {([$box yCenter] + $y / [llength $loads]) / 2}]
+  incr slew_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] slew_buffer_${eco_round}_$slew_buffers]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block slew_net_${eco_round}_$slew_buffers]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: round $eco_round, [dict size $slew_loads] nets over the slew limit after repair_design, $slew_buffers buffered"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 

@@ -9,7 +9,7 @@ The switching power of a net is the driver's, so that of a clock cell is its clo
 the clock pins it drives, and that of a register its output net. Registers and clock gates are
 grouped by cell, whatever unit they belong to; the logic of a unit is its other cells (synthesis
 names the cells of a branch outside its multipliers cell_N, so tap sums and rounding stand
-together). The macros' rows are listed apart and left out of the standard-cell total. An
+together). Spare cells (spare_*), flops included, and their ties form a group of their own. The macros' rows are listed apart and left out of the standard-cell total. An
 unreadable row stops the report."""
 import csv
 import re
@@ -18,6 +18,7 @@ import sys
 # (group, test on instance name and cell), first match wins
 GROUPS = [
     ("SRAM macros", lambda n, c: c.startswith("fakeram")),
+    ("spare cells and their ties", lambda n, c: n.startswith("spare_")),
     ("clock roots, spines, taps, SRAM clock buffers", lambda n, c: re.match(r"(core|axi)_clk_", n)),
     ("clock tree buffers", lambda n, c: re.match(r"(clkbuf_|clock_leaf_|clock_split_|clkload)", n)),
     ("clock delay buffers", lambda n, c: re.match(r"(clock_delay_|clock_balance_)", n)),

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master getType] ne "CORE_SPACER"} {
+  if {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
     incr placed_cells
     set placed_area [expr {$placed_area + $area}]
   }
@@ -273,7 +273,7 @@ proc reach {patterns} {
 }
 
 line "spares on $database (flow/checks/spares.tcl)"
-line [format "%d spare cells, %.2f um2, %.2f%% of %d placed cells (fill aside) and %.2f%% of their %.1f um2; %d tie cells, %.2f um2" \
+line [format "%d spare cells, %.2f um2, %.2f%% of %d placed cells (fill and taps aside) and %.2f%% of their %.1f um2; %d tie cells, %.2f um2" \
   [llength $spares] $spare_area [expr {100.0 * [llength $spares] / $placed_cells}] $placed_cells \
   [expr {100.0 * $spare_area / $placed_area}] $placed_area [llength $ties] $tie_area]
 line "by type:"
