@@ -7,7 +7,8 @@ set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L $name]} {
+  # dont_touch cells (the spares) keep their masters; the swap of the rest still goes far past the share
+  if {[$master getType] ne "CORE" || ![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch]} {
     continue
   }
   incr cells
