@@ -1,9 +1,9 @@
-# One scan flop's SE taken off scan_en and left on a net of its own, as a lost scan enable would leave it.
+# One scan flop's SE (a spare flop's SE is tied and out of the chains) taken off scan_en and left on a net of its own, as a lost scan enable would leave it.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set flop ""
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set flop $inst
     break
   }
