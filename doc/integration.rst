@@ -784,6 +784,50 @@ drivers, loads and derates of the functional mode. In r24 the scan shift simulat
 (``build/dft/shift/final/shift.log``) flushed 256 bits through each of the eight chains of
 the final netlist with no bit wrong.
 
+Spare cells and metal-only changes
+==================================
+
+From release 1.3 the block carries spare gates and flip-flops, so that a late fix can be
+made in the metal layers alone (*Ludlow-DPD specification*, section Spare cells). They
+stand in 76 clusters on a grid of about 18 um over every standard-cell region, the
+channels beside the SRAMs and the north strip included; in run r27 every standard cell lies
+within 18.10 um of a cluster centre (``make spares``, ``build/ludlow_dpd/final_spares.txt``).
+
+.. list-table:: Spares in run r27
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Cells
+     - 1,306, all LVT: 205 ``SDFHx1``; 205 each of ``INVx1``, ``NAND2x1`` and ``NOR2x1``; 129 each of
+       ``AOI21x1`` and ``OAI21x1``; 76 each of ``XOR2x2``, ``XNOR2x2`` and ``BUFx2``
+   * - Area and share
+     - 179.6 um², 2.45% of the 53,368 placed cells and 2.33% of their area
+   * - Tie cells
+     - 281 ``TIELOx1``, 12.3 um²
+   * - Power on the workload at TT
+     - 0.002 mW, leakage only (sign-off's power folder of run r27, estimate)
+   * - Within 20 um of the register file, AXI slave, engine control and forward control
+     - register file 439 gates and 82 flip-flops (29 clusters); AXI slave 70 and 13 (5);
+       engine control 209 and 39 (14); forward control 264 and 49 (19)
+
+Each spare's inputs are tied low by a tie cell beside it, its outputs are open, and the
+spares, their ties and tie nets are dont_touch. The spare flip-flops (``SDFHx1``) have
+their clock pins tied as well, so they sit on no clock net and in no scan chain; a fix
+that uses one connects its clock pin to a leaf net of the clock that it needs, which
+adds one pin's load to that net. The cells are named ``spare_CLUSTER_CELL_K``, so a change
+can list them by cluster and a [frozen] check can name them.
+
+A metal-only change keeps every cell, the outline, the pins and their shapes, and the
+LEF's obstructions: the block's footprint and the chip's placement of the eight copies
+stay as they are. What changes is the block's metal and via layers, its netlist, its
+SPEF and its Liberty views, which the chip takes again. The eight copies are instances of
+the one block, so one change of the block's GDS reaches all eight copies, and the chip's
+base-layer masks stay as they are. A change that needs more than the spares in reach of
+the unit that it touches needs a new placement of the block and new masks on every
+layer.
+
 Hand-off views
 ==============
 

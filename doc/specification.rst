@@ -1256,9 +1256,10 @@ do, all in the splitter, carrier and peaking regions and the north strip.
      - 1,306: 205 SDFHx1, 205 each of INVx1, NAND2x1 and NOR2x1, 129 each of AOI21x1
        and OAI21x1, 76 each of XOR2x2, XNOR2x2 and BUFx2
    * - Spare cell area
-     - 179.6 um², about 2.4% of the placed cells and of their area
+     - 179.6 um²; in run r27, 2.45% of the 53,368 placed cells and 2.33% of their
+       7,709 um² (fill and taps aside)
    * - Tie cells
-     - 281, 12.3 um²
+     - 281, 12.3 um² (with them, 2.97% of the placed cells)
    * - Cells in a cluster
      - 13 (mix) or 19 (with the dense mix) with their ties, on three rows 2.43 um wide or
        four rows 2.59 um wide
@@ -1268,7 +1269,7 @@ Capacity
 
 ``make spares`` reports, for each control unit, the spares of the clusters within 20 um
 of the unit's registers and clock gates, and fails when a unit has fewer than 40 gates
-or 8 flip-flops in reach. In the plan (the place stage of run r26):
+or 8 flip-flops in reach. On the final database of run r27:
 
 .. list-table:: Spares within 20 um of each control unit
    :header-rows: 1
@@ -1291,9 +1292,9 @@ or 8 flip-flops in reach. In the plan (the place stage of run r26):
      - 209
      - 39
    * - Forward path, valid and bank select
-     - 20
-     - 280
-     - 52
+     - 19
+     - 264
+     - 49
 
 A change of about 40 gates and 8 flip-flops inside one unit, such as a new status bit
 with its set and clear logic and its read select in the register file (a flip-flop, an
@@ -1301,8 +1302,10 @@ AOI21 and an inverter for the next state and two NAND2 for the read select per b
 eight bits take 8 flip-flops and 40 gates), or a changed condition in the engine's
 control (a compare of XNOR2 and NAND2 gates and a few terms), finds its cells within
 reach in every unit. Where every cell of a change must lie within 20 um of one point, the
-clusters within 20 um of any one standard cell hold at least one cluster's mix (11 gates
-and 2 flip-flops); ``make spares`` reports the fewest.
+clusters within 20 um of any one standard cell hold at least one cluster's mix: in r27
+the fewest were 11 gates and 2 flip-flops, at a row-end cell of the north-east corner
+(``make spares`` reports them). In r27 every standard cell, taps included, lies within
+18.10 um of a cluster centre.
 
 Ties, outputs and names
 -----------------------

@@ -6,18 +6,18 @@ ludlow_dpd,bench_memory_depth,2
 ludlow_dpd,bench_peaking_latency_cycles,12
 ludlow_dpd,bench_workload_end_ns,132981
 ludlow_dpd,bench_workload_start_ns,44341.8
-ludlow_dpd,cell_area_um2,7508.54
+ludlow_dpd,cell_area_um2,7708.96
 ludlow_dpd,core_area_um2,26958.4
 ludlow_dpd,die_area_um2,29002
 ludlow_dpd,engine_cycle_margin,0
 ludlow_dpd,excepted_endpoints,0
 ludlow_dpd,exceptions,2
-ludlow_dpd,hold_slack_ns,0.007997
+ludlow_dpd,hold_slack_ns,0.007338
 ludlow_dpd,output_latency_difference,0
 ludlow_dpd,period_ns,0.8138
-ludlow_dpd,power_mw,62.431
-ludlow_dpd,setup_slack_ns,0.012184
-ludlow_dpd,standard_cell_power_mw,24.5028
+ludlow_dpd,power_mw,62.5316
+ludlow_dpd,setup_slack_ns,0.012442
+ludlow_dpd,standard_cell_power_mw,24.6015
 ludlow_dpd,synth_cells,47383
 ludlow_dpd,timed_endpoints,25346
-ludlow_dpd,wire_length_um,415530
+ludlow_dpd,wire_length_um,418189
