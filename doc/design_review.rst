@@ -313,3 +313,29 @@ The RTL, the testbench and the layout runs left these weaknesses, which are kept
        specification*, section Routed timing). The retry stays as a fallback.
      - r23's round-1 ECO database routed at its first attempt with the pass (47 nets);
        r24 and r25 routed both rounds at their first attempt.
+   * - I9
+     - Release 1.2 has no spare cells. A fix found once the base layers are fixed
+       needs a new placement of the block and new masks on every layer, for all eight
+       copies.
+     - medium
+     - The place stage lays 76 clusters of spare gates and scan flops on a grid of
+       about 18 um over the standard-cell rows, with more cells where the logic is
+       denser than the core's mean, every input tied low, every output open, the
+       flops off the clock tree and out of the scan chains (*Ludlow-DPD
+       specification*, section Spare cells). Every standard cell lies within 18.10 um
+       of a cluster in r27, and each control unit has at least 70 spare gates and 13
+       spare flops within 20 um.
+     - ``make spares`` inside ``make signoff`` (r26, r27 and r28), and its fault
+       ``untied_spare``. No metal-only change has been made on the release 1.3
+       database yet.
+   * - I10
+     - The ECO's ``repair_design`` reads the slew misses from the extracted wires but
+       buffers by its own wire estimate (EST-0027), so a net whose extracted wire is
+       slower than the estimate keeps its miss. In r26 the 50 um net into
+       ``u_memories.cell_1058/B`` reached 343 ps against the 320 ps limit, and
+       sign-off's electrical check failed.
+     - medium
+     - After ``repair_design`` each ECO round reads the pins still over their slew
+       limit and moves each behind a buffer halfway between the net's driver and the
+       pin (*Ludlow-DPD specification*, section Routed timing).
+     - Sign-off's electrical check in r27 and r28; r27's round 1 buffered one net.

@@ -12,17 +12,19 @@ between the two drives at the combiner comes from the paths outside the block. T
 design is given in *Ludlow-DPD specification* and the behaviour at the ports in
 *Ludlow-DPD interface*.
 
-Every measured figure in these notes comes from run r24, the build whose ``--record`` run
-renewed the sign-off record, which ended with SIGNOFF PASS, and each table names the file
-it was taken from (``signoff/record`` is the folder of that ``--record`` run). Release 1.2
-is the build of run r25, a clean-checkout ``make signoff`` of commit b38cbb4, whose
-databases are byte for byte r24's. Release 1.1 is the build of run r23, a clean-checkout
-``make signoff`` of commit 564bc10, whose databases are byte for byte r22's, and release
-1.0 is the build of run r20, a clean-checkout ``make signoff`` of commit 79750e4. A
-release 1.1 figure given for comparison names r22 or r23. The pin budget under Balancing
-the copies keeps the figures of release 1.0's run r19, whose sign-off figures equal r20's.
-Power, the static drop and every figure of a path through an SRAM rest on the
-typical-only SRAM views and are estimates.
+Every measured figure in these notes comes from run r27, the build whose ``--record`` run
+renewed the sign-off record and ended with SIGNOFF PASS. Run r27 took the flow of commit
+f1d0082 to run r26's databases and ran the ECO stage again. Each table names the file it
+was taken from (``signoff/record`` is the folder of that ``--record`` run). Release 1.3 is
+the build of run r28, a clean-checkout ``make signoff`` of commit fa6bdc9, whose databases
+are byte for byte r27's. Release 1.2 is the build of run r25, a clean-checkout ``make signoff`` of commit
+b38cbb4, whose databases are byte for byte r24's. Release 1.1 is the build of run r23, a
+clean-checkout ``make signoff`` of commit 564bc10, whose databases are byte for byte
+r22's, and release 1.0 is the build of run r20, a clean-checkout ``make signoff`` of
+commit 79750e4. A release 1.1 figure given for comparison names r22 or r23. The pin budget
+under Balancing the copies keeps the figures of release 1.0's run r19, whose sign-off
+figures equal r20's. Power, the static drop and every figure of a path through an SRAM
+rest on the typical-only SRAM views and are estimates.
 
 Placement
 =========
@@ -31,7 +33,7 @@ Outline and orientation
 -----------------------
 
 The abstract ``ludlow_dpd.lef`` is a ``CLASS BLOCK`` rectangle of 240.840 by 120.420 um,
-long west to east. In r24 it holds 51,670 placed cells and six SRAM macros, which
+long west to east. In r27 it holds 53,368 placed cells and six SRAM macros, which
 stand on the south core edge. Samples enter on the west edge and the drives leave on the
 east edge, so a copy is normally placed with its west edge towards the crest-factor
 reduction block that feeds it and its east edge towards the interpolators.
@@ -47,7 +49,7 @@ these four orientations: a placer that reads it offers R0, MX, MY and R180 and n
 rotation by 90 degrees. Before release 1.1 the abstract stated no symmetry, and a
 placer that read it as written offered R0 alone.
 
-.. list-table:: Orientations against the r24 abstract and final DEF
+.. list-table:: Orientations against the r27 abstract and final DEF
    :header-rows: 1
    :widths: 28 36 36
 
@@ -71,8 +73,8 @@ placer that read it as written offered R0 alone.
      - 430 rows, N at the bottom and FS at the top, with VSS rails at both core edges
      - The same pattern after mirroring
 
-These properties were read from the r24 LEF and DEF. No mirrored copy has been
-placed, routed, extracted, timed or checked for DRC. The r24 DRC ran on the R0 block
+These properties were read from the r27 LEF and DEF. No mirrored copy has been
+placed, routed, extracted, timed or checked for DRC. The r27 DRC ran on the R0 block
 only, on 65 of its 325 windows, and the connection of a chip grid to the straps has not
 been tried.
 
@@ -83,7 +85,7 @@ Every signal pin is 24 nm wide and reaches 0.5 um into the outline. The pins of 
 in bit order. On the west and east edges each stream runs north to south as its valid bit,
 I from bit 15 down, then Q from bit 15 down.
 
-.. list-table:: Signal pins in the r24 abstract (``views/ludlow_dpd.lef``), centres in um
+.. list-table:: Signal pins in the r27 abstract (``views/ludlow_dpd.lef``), centres in um
    :header-rows: 1
    :widths: 10 8 8 74
 
@@ -134,10 +136,10 @@ pins are its M9 straps, all 0.8 um wide and running north to south across the co
 regular straps of the two nets alternate 5.4 um apart across the whole block. The rows
 stop 2 um short of each macro, so a rail that ends beside a macro is fed from one side
 only. Where the nearest regular strap of a net lay more than 4 um inside such a row end
-(7.78 to 9.29 um in r24), an end strap of that net runs 0.5 um inside the end.
+(7.78 to 9.29 um in r27), an end strap of that net runs 0.5 um inside the end.
 There are eight end straps, four of each net, so ``VDD`` has 25 straps and ``VSS`` 26.
 
-.. list-table:: Supply pins in the r24 abstract (``views/ludlow_dpd.lef``), in um
+.. list-table:: Supply pins in the r27 abstract (``views/ludlow_dpd.lef``), in um
    :header-rows: 1
    :widths: 10 8 12 8 8 32 22
 
@@ -192,7 +194,7 @@ strap end-on in the 2.1 um between the strap end and the outline.
 Inside the block, M8 carries narrow horizontal straps, 0.08 um wide, one of each net
 every 10.8 um (centred on y = 5.265 um for ``VDD`` and 10.935 um for ``VSS``, and every
 10.8 um above), and M9 carries the pins. Both layers hold only the power grid, and in
-r24 no signal wire runs on M8, M9 or Pad.
+r27 no signal wire runs on M8, M9 or Pad.
 
 Power
 =====
@@ -203,37 +205,37 @@ typical only. The SRAM line holds the macros' own Liberty power (20.9 mW) and, o
 it, the 3 mW for each 256x128 macro and 2 mW for the 256x64 macro (17.0 mW) that the
 specification's drop limit takes.
 
-.. list-table:: Power of one copy on the workload at TT, r24 sign-off (``signoff/record/power``), estimate
+.. list-table:: Power of one copy on the workload at TT, r27 sign-off (``signoff/record/power``), estimate
    :header-rows: 1
    :widths: 60 40
 
    * - Part
      - mW
    * - Clock tree
-     - 4.5
+     - 4.6
    * - Registers
      - 6.6
    * - Logic
      - 13.4
    * - SRAMs
      - 37.9
-   * - Total, leakage of 0.85 mW included
-     - 62.4
+   * - Total, leakage of 0.86 mW included
+     - 62.5
    * - Standard cells (total less SRAMs)
-     - 24.5
+     - 24.6
 
-Eight copies draw 499.4 mW (estimate), about 89 mA for each copy at 0.70 V.
+Eight copies draw 500.3 mW (estimate), about 89 mA for each copy at 0.70 V.
 
-The standard cells draw 24.503 mW (``power_mw`` less ``macro_power_mw``), against
+The standard cells draw 24.602 mW (``power_mw`` less ``macro_power_mw``), against
 28.974 mW in release 1.1 (r23), and sign-off holds them to at most 26.07 mW. The saving
 comes from the clock network. Release 1.2 puts the delay steps that all subtrees below a
 net share once ahead of the net's driver, makes the delay buffer a ``BUFx2_ASAP7_75t_L``
 (a ``BUFx4f_ASAP7_75t_L`` where it drives several register clock pins) and sizes each
 tree buffer below the taps to its load (``BUFx4f_ASAP7_75t_L``, ``BUFx6f_ASAP7_75t_L`` or
 ``BUFx12f_ASAP7_75t_L``). Grouped by instance (``scripts/power_groups.py`` on the
-``power/instances.tsv`` of r23 and r24), the delay buffers fell from 1,347 cells and
-4.458 mW to 448 cells and 0.938 mW, and the tree buffers from 2.641 mW to 1.716 mW. No
-other group changed by more than 0.022 mW.
+``power/instances.tsv`` of r23 and r27), the delay buffers fell from 1,347 cells and
+4.458 mW to 494 cells and 1.050 mW, and the tree buffers from 2.641 mW to 1.691 mW. No
+other group changed by more than 0.014 mW.
 
 The specification's static drop limit is 3% of the supply on each rail, 21.0 mV at
 0.70 V. In a hierarchy the limit is shared out between the levels, because their drops
@@ -243,7 +245,7 @@ chip's share is therefore the drop from the chip's supply to the worst point of 
 and it includes the straps' own resistance along their length (sign-off takes M9 at
 0.401 ohm per square).
 
-.. list-table:: Static drop, r24 sign-off (``signoff/record/ir``), estimate
+.. list-table:: Static drop, r27 sign-off (``signoff/record/ir``), estimate
    :header-rows: 1
    :widths: 10 20 34 36
 
@@ -252,17 +254,17 @@ and it includes the straps' own resistance along their length (sign-off takes M9
      - Worst point
      - Left for the chip's grid
    * - ``VDD``
-     - 3.96 mV (0.57%)
-     - ``u_forward.u_peaking.u_stage8_gate.u_cell_clone_260`` at (188.730, 78.570) um
-     - 17.0 mV (2.43%)
+     - 4.09 mV (0.58%)
+     - ``clkbuf_1_1__f_core_clk_peaking`` at (188.622, 82.350) um
+     - 16.9 mV (2.42%)
    * - ``VSS``
      - 3.91 mV (0.56%)
      - ``u_memories.u_shaping.u_ram`` at (26.680, 22.944) um
      - 17.1 mV (2.44%)
 
-The ``VDD`` worst point is a clock gate on the peaking branch of the ``core_clk`` tree,
-6.8 um from the nearest row end beside a macro in its row. The ``VSS`` worst point lies
-on the shaping SRAM.
+The ``VDD`` worst point is a tree buffer (``BUFx12f_ASAP7_75t_L``) on the peaking branch
+of the ``core_clk`` tree, 6.7 um from the nearest row end beside a macro in its row. The
+``VSS`` worst point lies on the shaping SRAM.
 
 Clocks
 ======
@@ -279,7 +281,7 @@ the same alignment and the same skew budget.
 Inside the block each clock has its own spine, and the ``axi_clk`` tree is balanced to the
 mean insertion delay of ``core_clk``. WC, TC and BC are the SS, TT and FF corners.
 
-.. list-table:: Insertion delay from the clock pin to the registers, r24 (``final_clocks_WC.txt``, ``_TC``, ``_BC``), in ps
+.. list-table:: Insertion delay from the clock pin to the registers, r27 (``final_clocks_WC.txt``, ``_TC``, ``_BC``), in ps
    :header-rows: 1
    :widths: 14 10 12 12 12 12 14
 
@@ -293,50 +295,50 @@ mean insertion delay of ``core_clk``. WC, TC and BC are the SS, TT and FF corner
    * - ``core_clk``
      - WC
      - 5550
-     - 296.6
-     - 266.6
-     - 316.3
-     - 49.7
+     - 295.8
+     - 265.9
+     - 315.4
+     - 49.5
    * - ``core_clk``
      - TC
      - 5550
-     - 221.9
-     - 201.4
-     - 238.6
-     - 37.2
+     - 220.9
+     - 200.5
+     - 239.0
+     - 38.5
    * - ``core_clk``
      - BC
      - 5550
-     - 179.3
-     - 164.2
-     - 195.4
-     - 31.1
+     - 178.3
+     - 163.4
+     - 195.6
+     - 32.2
    * - ``axi_clk``
      - WC
      - 105
-     - 307.7
-     - 300.5
-     - 322.1
-     - 21.6
+     - 307.3
+     - 301.0
+     - 321.0
+     - 20.0
    * - ``axi_clk``
      - TC
      - 105
-     - 224.0
-     - 218.8
-     - 234.1
-     - 15.3
+     - 223.8
+     - 219.1
+     - 233.3
+     - 14.2
    * - ``axi_clk``
      - BC
      - 105
-     - 175.6
-     - 171.6
-     - 183.4
-     - 11.8
+     - 175.4
+     - 171.8
+     - 182.6
+     - 10.8
 
-The ``axi_clk`` mean lies +11.1, +2.1 and -3.7 ps from the ``core_clk`` mean at WC, TC and
+The ``axi_clk`` mean lies +11.5, +2.9 and -2.9 ps from the ``core_clk`` mean at WC, TC and
 BC. The Liberty views carry each clock's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (172.8 and 312.4 ps for the rising edge of ``core_clk`` in the
-r24 SS view, 282.3 and 317.1 ps for ``axi_clk``). These are not the mean, and the
+``max_clock_tree_path`` (170.6 and 311.8 ps for the rising edge of ``core_clk`` in the
+r27 SS view, 282.8 and 316.0 ps for ``axi_clk``). These are not the mean, and the
 chip must balance to the mean in the table.
 
 Balancing the copies
@@ -353,7 +355,7 @@ below. A copy reached early or late moves all its port registers by that amount 
 its neighbours, and the specification and the sign-off clock check keep every port
 register within 40.7 ps (5% of the period) of the arrival that the budgets refer to.
 
-.. list-table:: Budget for the arrival at each copy's ``core_clk`` pin, from the r19, r22 and r24 sign-off clock checks (``signoff/record/report.json``), in ps
+.. list-table:: Budget for the arrival at each copy's ``core_clk`` pin, from the r19, r22 and r27 sign-off clock checks (``signoff/record/report.json``), in ps
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -373,12 +375,12 @@ register within 40.7 ps (5% of the period) of the arrival that the budgets refer
      - 7.5
      - 6.7
      - 7.1
-   * - Largest distance in r24 (release 1.2)
-     - 10.2
-     - 8.0
-     - 8.4
+   * - Largest distance in r27 (release 1.3)
+     - 13.5
+     - 9.7
+     - 7.7
 
-The budget stays at the r19 figures. The release 1.1 and 1.2 trees keep their port
+The budget stays at the r19 figures. The release 1.1 and 1.3 trees keep their port
 registers closer to the mean, so the block meets that budget with room to spare, but the
 chip plans to the budget above, and the skew budget between the two clock pins (section
 Skew between the clock pins) is derived from it.
@@ -401,7 +403,7 @@ point of its tree with matched branches. Both constraint files carry the skew as
 inter-clock uncertainty in both directions, for setup and for hold, on top of each
 clock's own uncertainty, and the block is signed off with it.
 
-.. list-table:: Worst slack of the paths between the clocks with the 20 ps skew in, r24 (``make crossings``), in ps
+.. list-table:: Worst slack of the paths between the clocks with the 20 ps skew in, r27 (``make crossings``), in ps
    :header-rows: 1
    :widths: 28 12 15 15 15 15
 
@@ -413,27 +415,27 @@ clock's own uncertainty, and the block is signed off with it.
      - Endpoints
    * - ``core_clk`` to ``axi_clk``
      - setup
-     - +351.0
-     - +467.3
-     - +530.6
+     - +328.5
+     - +449.8
+     - +515.3
      - 42
    * - ``core_clk`` to ``axi_clk``
      - hold
-     - +24.4
-     - +13.9
-     - +8.3
+     - +24.9
+     - +14.1
+     - +8.0
      - 42
    * - ``axi_clk`` to ``core_clk``
      - setup
-     - +61.7
-     - +229.7
-     - +325.7
+     - +68.4
+     - +236.6
+     - +331.9
      - 533
    * - ``axi_clk`` to ``core_clk``
      - hold
-     - +62.2
-     - +32.1
-     - +8.7
+     - +67.5
+     - +38.3
+     - +16.2
      - 533
 
 ``make crossings`` (``flow/checks/crossings.tcl``, run by ``make signoff``) makes the
@@ -562,7 +564,7 @@ and the hold uncertainty 8 ps, with 5% derates on cells and nets and 10% on the 
 The budgets and the time left inside the block are derived in *Ludlow-DPD
 specification*, section Port budgets.
 
-.. list-table:: Port budgets, and the r24 sign-off slack at the ports (``signoff/record/timing``), in ps
+.. list-table:: Port budgets, and the r27 sign-off slack at the ports (``signoff/record/timing``), in ps
    :header-rows: 1
    :widths: 30 12 14 22 22
 
@@ -574,48 +576,48 @@ specification*, section Port budgets.
    * - ``tx_*``
      - ``core_clk``
      - 285
-     - +324.9 (``tx_i[5]``)
-     - +14.2 (``tx_valid``)
+     - +322.9 (``tx_i[5]``)
+     - +11.4 (``tx_valid``)
    * - ``fb_*``
      - ``core_clk``
      - 410
-     - +198.2 (``fb_i[9]``)
-     - +13.7 (``fb_q[0]``)
+     - +200.4 (``fb_i[5]``)
+     - +13.8 (``fb_q[0]``)
    * - ``carrier_*``, ``peaking_*``
      - ``core_clk``
      - 325
-     - +312.4 (``carrier_q[13]``)
-     - +31.9 (``carrier_i[8]``)
+     - +303.2 (``carrier_q[11]``)
+     - +34.7 (``carrier_i[8]``)
    * - ``s_axi_*`` inputs
      - ``axi_clk``
      - 900
-     - +494.7 (``s_axi_wdata[11]``)
-     - +8.0 (``s_axi_wdata[10]``)
+     - +496.2 (``s_axi_wdata[11]``)
+     - +7.7 (``s_axi_araddr[2]``)
    * - ``s_axi_*`` outputs
      - ``axi_clk``
      - 900
-     - +490.5 (``s_axi_arready``)
-     - +33.3 (``s_axi_rdata[19]``)
+     - +484.9 (``s_axi_rvalid``)
+     - +33.8 (``s_axi_rdata[24]``)
    * - ``core_rst_n``
      - ``core_clk``
      - 406.9
-     - +206.0
-     - +10.1
+     - +204.8
+     - +11.9
    * - ``axi_rst_n``
      - ``axi_clk``
      - 813.8
-     - +588.9
-     - +15.4
+     - +591.2
+     - +15.0
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``core_clk``
      - 162.8
-     - +436.6, +430.4
-     - +8.6, +41.0
+     - +427.2, +430.5
+     - +8.3, +43.3
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``axi_clk``
      - 325.5
-     - +949.7, +1006.2
-     - +86.7, +124.5
+     - +965.3, +995.6
+     - +81.4, +131.5
 
 The scan ports have a fifth of their chain's clock period outside in functional mode,
 and the scan shift mode is given under Scan.
@@ -648,53 +650,54 @@ asap7 at 20,000 cells and more), and each of the eight copies must meet the chip
 timing. The block therefore targets a setup slack of at least +10 ps at SS and a hold
 slack of at least +6 ps at SS and FF, in both modes.
 
-.. list-table:: Margins against r24 sign-off (``signoff/record/report.json``), in ps
+.. list-table:: Margins against r27 sign-off (``signoff/record/report.json``), in ps
    :header-rows: 1
    :widths: 34 14 22 30
 
    * - Check
      - Target
-     - r24
+     - r27
      - Worst path
    * - Setup, ``func``, SS
      - +10
-     - +12.2, met
-     - ``u_forward.carrier_gains[9]`` to
-       ``u_forward.u_carrier.g_product[0].g_part[1].stage8_carry[17]``
+     - +12.4, met
+     - ``u_forward.u_splitter.g_drive[1].g_part[1].stage4_sample_i[4]`` to
+       ``u_forward.u_splitter.g_drive[1].g_part[1].stage5_sum[12]``
    * - Hold, ``func``, SS
      - +6
-     - +15.8, met
+     - +17.4, met
      - ``u_engine.peaking_delta.g_part[0].round_product[29]`` to the scan input of
        ``u_forward.fb_sample[22]``
    * - Hold, ``func``, TT
      - None
-     - +11.8
-     - ``u_forward.g_stage[6].tx_value[29]`` to the scan input of
-       ``u_registers.sync_count[0]``
+     - +11.5
+     - ``u_forward.g_stage[6].tx_value[28]`` to the scan input of
+       ``u_registers.sync_data_index[3]``
    * - Hold, ``func``, FF
      - +6
-     - +8.0, met
-     - The input ``s_axi_wdata[10]`` to ``u_axi.write_data[10]``
+     - +7.3, met
+     - ``u_forward.u_splitter.g_drive[0].g_part[0].stage4_sample_i[12]`` to the scan
+       input of ``u_forward.g_stage[4].tx_value[15]``
    * - Hold, ``scan_shift``, SS
      - +6
-     - +15.8, met
+     - +17.4, met
      - As in ``func`` at SS
    * - Hold, ``scan_shift``, TT
      - None
-     - +11.8
+     - +11.5
      - As in ``func`` at TT
    * - Hold, ``scan_shift``, FF
      - +6
-     - +8.0, met
+     - +7.3, met
      - As in ``func`` at FF
 
-r24 meets every target in both modes, with the 20 ps skew between the clock pins
-in. Its tightest figure is the hold of +8.0 ps at FF, the same path in both modes, which
-starts at the input ``s_axi_wdata[10]`` with the minimum delay of 0 outside. The tightest
-path inside the block, from ``u_registers.command_data[5]`` to the scan input of
-``u_registers.command_address[2]``, stands at +8.0 ps at FF as well, in both modes.
-Neither path crosses between the clocks. Read 4 to 6 ps worse, the path inside would
-stand at +2.0 to +4.0 ps in the chip's flat timing.
+r27 meets every target in both modes, with the 20 ps skew between the clock pins in. Its
+tightest figure is the hold of +7.3 ps at FF, the same path in both modes, which runs
+inside the block from ``u_forward.u_splitter.g_drive[0].g_part[0].stage4_sample_i[12]`` to
+the scan input of ``u_forward.g_stage[4].tx_value[15]``. The tightest path from a port
+starts at the input ``s_axi_araddr[2]`` with the minimum delay of 0 outside, and its hold
+stands at +7.7 ps at FF, in both modes. Neither path crosses between the clocks. Read 4 to
+6 ps worse, the path inside would stand at +1.3 to +3.3 ps in the chip's flat timing.
 
 Scan
 ====
@@ -711,7 +714,7 @@ The ASAP7 scan flop (``SDFH``) has only the inverted output QN, so a bit is inve
 for every flop it passes. Each chain ends on a flop with a synchronous reset, so
 ``scan_out`` is known after a functional reset.
 
-.. list-table:: Chains in r24 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
+.. list-table:: Chains in r27 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
    :header-rows: 1
    :widths: 10 14 10 22 22 22
 
@@ -780,7 +783,7 @@ a copy's two clock pins up to 20 ps apart, in either order, as in functional mod
 input and output has 2000 ps (a fifth of the period) outside, counted from the mean
 arrival of the test clock at the registers that it meets (the AXI4-Lite ports,
 ``axi_rst_n`` and chain 7 from ``test_axi_clk``, the others from ``test_clk``), with the
-drivers, loads and derates of the functional mode. In r24 the scan shift simulation
+drivers, loads and derates of the functional mode. In r27 the scan shift simulation
 (``build/dft/shift/final/shift.log``) flushed 256 bits through each of the eight chains of
 the final netlist with no bit wrong.
 

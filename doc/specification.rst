@@ -1298,8 +1298,9 @@ or 8 flip-flops in reach. On the final database of run r27:
 
 A change of about 40 gates and 8 flip-flops inside one unit, such as a new status bit
 with its set and clear logic and its read select in the register file (a flip-flop, an
-AOI21 and an inverter for the next state and two NAND2 for the read select per bit, so
-eight bits take 8 flip-flops and 40 gates), or a changed condition in the engine's
+AOI21 and an inverter for the next state and two NAND2 for the read select per bit, and
+about eight gates to decode the new address, so eight bits take 8 flip-flops and 40
+gates), or a changed condition in the engine's
 control (a compare of XNOR2 and NAND2 gates and a few terms), finds its cells within
 reach in every unit. Where every cell of a change must lie within 20 um of one point, the
 clusters within 20 um of any one standard cell hold at least one cluster's mix: in r27
@@ -1354,17 +1355,23 @@ Metal-only change
 -----------------
 
 A later release changes the function on this release's database in the metal layers
-alone. It synthesises the new RTL and compares it with the old netlist to find the
-changed registers and their fan-in cones; maps each changed cone onto spares in reach
-(``make spares`` lists them by cluster), leaving the cell types as they are; on a copy of
-the final database, clears dont_touch on the spares used, takes their inputs off their
-tie nets and connects them and the clock pins of the spare flops (to a leaf net of the
-clock that they need) in the netlist, and disconnects the logic that the change
-replaces, leaving its cells in place; routes only the changed nets, holding every other
-wire (``signoff help closing``, ECOs); and signs off with a [frozen] check whose start is
-this release's final database and whose keep names ``base_layers``, so that every cell
-stays in place and only metal and via layers differ. The changed block's GDS reaches all
-eight copies at once.
+alone, in these steps:
+
+1. Synthesise the new RTL and compare it with the old netlist to find the changed
+   registers and their fan-in cones.
+2. Map each changed cone onto spares in reach of its unit, which ``make spares`` lists
+   by cluster. The spares keep their cell types and places.
+3. On a copy of the final database, clear dont_touch on the spares used, take their
+   inputs off their tie nets and connect them, and connect the clock pin of each spare
+   flop used to a leaf net of the clock that it needs. The logic that the change replaces
+   is disconnected and its cells stay in place.
+4. Route only the changed nets and hold every other wire, as ``signoff help closing``
+   describes for ECOs.
+5. Sign off with a [frozen] check whose start is this release's final database and
+   whose keep names ``base_layers``, so that every cell stays where it is and only the
+   metal and via layers differ.
+
+The changed block's GDS then reaches all eight copies at once.
 
 Clock structure
 ===============
@@ -1795,6 +1802,14 @@ port and each of its loads that is not a buffer (``axi_rst_n`` since the reset c
 and between an output port and any load inside. The ECO repairs slew with ``scan_en``
 free, since the gates' clones joined the ``scan_en`` nets after the placement stage's
 repair and left test-enable pins at up to 531 ps in r14, against the 320 ps limit.
+``repair_design`` reads the slew misses from the extracted wires but buffers by its own
+wire estimate, so a net whose extracted wire is slower than that estimate keeps its miss.
+In r26 the 50 um net from ``u_memories.cell_1057`` across the carrier and peaking macros
+to ``u_memories.cell_1058/B`` routed with 33 fF of wire (23 fF in r25) and reached
+343 ps. After ``repair_design`` each round therefore moves every load pin still over its
+limit behind a ``BUFx4f_ASAP7_75t_L`` placed halfway between the net's driver and the pin,
+and legalization puts it on the nearest row. In r27 round 1 buffered that net and round
+2 found none.
 
 Before each detailed route, the ECO also routes again, from its global route, every net
 whose kept route ends on a gcell line that crosses one of its cell pins while each access

@@ -229,6 +229,36 @@ area without taps and macros.
      - 0 router, 0 deck markers beyond a stock block's
      - 51,670
      - 7,509 um2
+   * - r26
+     - commit e84a720 from a clean checkout (spare cells)
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off: SIGNOFF FAIL (electrical, rebuilt, faults, record)
+     - +12.1 ps
+     - 0
+     - +17.4 ps SS, +7.3 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,368
+     - 7,709 um2
+   * - r27
+     - the flow of f1d0082 on r26's routed database
+     - two-round ECO again, GDS, views, own scripts, full sign-off with --record: SIGNOFF PASS
+     - +12.4 ps
+     - 0
+     - +17.4 ps SS, +7.3 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,368
+     - 7,709 um2
+   * - r28
+     - commit fa6bdc9 from a clean checkout
+     - routed, two-round ECO, GDS, views, own scripts, full sign-off and --release: SIGNOFF PASS
+     - +12.4 ps
+     - 0
+     - +17.4 ps SS, +7.3 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,368
+     - 7,709 um2
 
 r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
 clock report with its rules and the slice report beside the other own scripts. Every
@@ -255,3 +285,7 @@ fix.
 
 r24 and r25 are recorded in *r24 and r25: Standard-cell and clock power, and release
 1.2*. The clock-tree trials before r24 were judged by estimates and not routed.
+
+r26 to r28 are recorded in *r26 to r28: Spare cells for metal-only changes, and release
+1.3*. r26 failed sign-off on a slew miss that the ECO left, and on two fault cases that
+met the dont_touch spares; r27 ran the ECO again with the fix.

@@ -7,7 +7,7 @@ envelope, and adapts the coefficients by LMS from the combined feedback of the
 observation receiver. The block is hardened as one flat ASAP7 macro, `ludlow_dpd`, at
 1228.8 MHz with six SRAM macros, and the transmitter chip places eight copies.
 
-![Routed layout of r25](runs/r25_final.png)
+![Routed layout of r28](runs/r28_final.png)
 
 The design is described in the *Ludlow-DPD specification*, its ports and registers in
 *Ludlow-DPD interface*, the chip team's view in *Ludlow-DPD integration notes*, the
@@ -16,37 +16,39 @@ protocol checks in *Ludlow-DPD protocol models* and the review findings in
 
 ## Targets and results
 
-Every figure is from run r25, a clean-checkout `make signoff` of commit b38cbb4 (release
-1.2), which ended with SIGNOFF PASS, and from the `--release` run of `signoff` on the same
-build (`runs/r24_r25_power.rst`). Release 1.1's figures are in `runs/r21_r23_pin_skew.rst`
-and release 1.0's in `runs/r18_r20_end_straps.rst`.
+Every figure is from run r28, a clean-checkout `make signoff` of commit fa6bdc9 (release
+1.3), which ended with SIGNOFF PASS, and from the `--release` run of `signoff` on the same
+build (`runs/r26_r28_spares.rst`). Release 1.2's figures are in `runs/r24_r25_power.rst`,
+release 1.1's in `runs/r21_r23_pin_skew.rst` and release 1.0's in
+`runs/r18_r20_end_straps.rst`.
 
-| Target | Specification | r25 |
+| Target | Specification | r28 |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +12.2 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +15.8 ps SS, +11.8 ps TT, +8.0 ps FF, the same in func and scan shift, with the pin skew in |
-| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +8.3 ps or more (FF), setup +61.7 ps or more (SS, an SRAM path, estimate) |
-| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 10.2 ps of the mean (sign-off, SS) |
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +12.4 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +17.4 ps SS, +11.5 ps TT, +7.3 ps FF, the same in func and scan shift, with the pin skew in |
+| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +8.0 ps or more (FF), setup +68.4 ps or more (SS, an SRAM path, estimate) |
+| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 13.5 ps (core_clk) and 13.7 ps (axi_clk) of their means (sign-off, SS) |
 | Latency, both outputs | <= 17 cycles, equal | 12 and 12 |
 | Forward throughput | 1 sample per cycle | 1.0 |
 | Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 |
-| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 51,670 cells |
-| SLVT share | <= 25% of cells | 1.83% (946 cells) |
+| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 53,368 cells with the spares |
+| SLVT share | <= 25% of cells | 1.93% (1,028 cells) |
 | Starting utilization | 54% on a 2:1 outline | 54.19% (53.8% of cells and macros before the taps) |
 | Die area | <= 29,002 um² (240.840 x 120.420 um) | 29,001.95 um² |
 | Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7, grid on M1, M2, M8, M9 |
-| Static IR drop | <= 3% per rail | 0.57% VDD, 0.56% VSS (estimate) |
-| Slice registers | <= 2 um from site after routing | 1.454 um |
-| Clock-pin slew at TT | <= 60 ps | 37.4 ps |
-| axi_clk to core_clk mean | within 30 ps at every corner | +11.1 / +2.1 / -3.7 ps (WC / TC / BC) |
-| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 54.8 to 64.7 ps (estimate) |
-| Standard-cell power on the workload at TT (release 1.2 goal) | at most 26.07 mW, 90% of release 1.1's 28.974 mW | 24.503 mW, 62.431 mW with the SRAMs (estimate) |
+| Static IR drop | <= 3% per rail | 0.58% VDD, 0.56% VSS (estimate) |
+| Slice registers | <= 2 um from site after routing | 1.377 um |
+| Clock-pin slew at TT | <= 60 ps | 37.9 ps |
+| axi_clk to core_clk mean | within 30 ps at every corner | +11.5 / +2.9 / -2.9 ps (WC / TC / BC) |
+| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 55.8 to 62.8 ps (estimate) |
+| Standard-cell power on the workload at TT (release 1.2 goal) | at most 26.07 mW, 90% of release 1.1's 28.974 mW | 24.602 mW, 62.532 mW with the SRAMs (estimate) |
+| Spare cells (release 1.3) | every standard cell within 20 um of a cluster, 1% to 3% of the placed cells | 76 clusters, 1,306 spares (2.45% of the cells) and 281 ties; farthest cell 18.10 um from a cluster; inputs tied, outputs open, none in a scan chain |
 | DRC, LVS, router | no marker beyond a stock block's | 0 |
 | Scan shift, eight chains | every chain flushes | 793 x 6, 792 and 105 flops |
 | Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist |
 | Liberty views against the flat timing | within 10 ps at SS, TT and FF | within 0.05 ps at every corner |
 
-Power (62.4 mW on the workload), the drop and every path through an SRAM rest on the
+Power (62.5 mW on the workload), the drop and every path through an SRAM rest on the
 typical-only SRAM views and are estimates.
 
 The RTL was frozen at commit 3f5abc0 (*Ludlow-DPD specification*, section RTL
@@ -69,6 +71,66 @@ section Clock pins and skew). Against r23, the clock tree puts each delay step t
 several subtrees need once ahead of their common driver, delays in `BUFx2_ASAP7_75t_L`
 and sizes its buffers to their loads, which took the standard cells from 28.974 to
 24.503 mW on the workload (*Ludlow-DPD specification*, section Clock structure).
+Against r25, the place stage lays 76 clusters of spare gates and flip-flops over the
+standard-cell rows for metal-only changes, and the ECO buffers the loads that its slew
+repair leaves over the limit (*Ludlow-DPD specification*, sections Spare cells and
+Routed timing).
+
+![Spare clusters of r28 over the macros](runs/r28_spares.png)
+
+## Release 1.3
+
+Release 1.3 is the build of run r28, a clean-checkout `make signoff` of commit fa6bdc9,
+which ended with SIGNOFF PASS, every own script and `make spares` passing. On the same
+build, `signoff run signoff/ludlow_dpd.toml --release` ended with SIGNOFF PASS (31 passed;
+frozen, antenna and levels not applicable). Every stage database of r28, the final DEF
+and the netlist are byte for byte those of run r27, whose `--record` run renewed
+`runs/signoff.csv`. The commits after fa6bdc9 add the run record, the pictures and the
+documents, and change no stage's input. No RTL, testbench or constraint changed against
+release 1.2, and release 1.2 stays buildable from commit b38cbb4.
+
+What changed against release 1.2:
+
+- Spare cells: `flow/spares.tcl`, in the place stage after global placement, lays 76
+  clusters on a grid of 17.86 by 16.59 um over the standard-cell rows, the channels
+  beside the SRAMs, the north strip and the slice columns included, with clusters added
+  where a row lies farther than 18 um from the grid's. Each cluster holds 2 `INVx1`,
+  2 `NAND2x1`, 2 `NOR2x1`, an `AOI21x1`, an `OAI21x1`, an `XOR2x2`, an `XNOR2x2`, a `BUFx2`
+  and 2 `SDFHx1`, all LVT, and the 53 clusters in logic denser than the core's mean one
+  more `INVx1`, `NAND2x1`, `NOR2x1`, `AOI21x1`, `OAI21x1` and `SDFHx1`: 1,306 spares
+  (179.6 um², 2.45% of the placed cells) and 281 tie cells. The clusters are LOCKED at
+  legal sites clear of the taps and slice registers; every input is tied low within the
+  tie separation, every output is open, the flops' clock pins are tied too, so they are
+  off the clock tree and out of the scan chains, and every spare is dont_touch. Every
+  standard cell lies within 18.10 um of a cluster centre, and each control unit has 70
+  to 439 spare gates and 13 to 82 spare flops within 20 um. The spares draw 0.002 mW,
+  leakage only (*Ludlow-DPD specification*, section Spare cells; review row I9).
+- `make spares` (run by `make signoff`) reports the spares by type and cluster, the
+  farthest cell, ties, open outputs, scan chains and the reach of each control unit, and
+  fails on a broken rule; its fault `untied_spare` joins the sign-off configuration.
+- The ECO buffers every load pin that its `repair_design` leaves over the slew limit
+  (review row I10): in r26, the first build with the spares, a 50 um net routed with
+  33 fF of wire reached 343 ps against 320 ps and sign-off's electrical check failed.
+- Against r25: cells 51,670 to 53,368, cell area 7,509 to 7,709 um², hold buffers 1,855
+  to 1,917, delay buffers 448 to 494, standard-cell power 24.503 to 24.602 mW, setup
+  +12.2 to +12.4 ps, hold at FF +8.0 to +7.3 ps, wire 415,530 to 418,189 um. Every
+  release 1.2 figure holds (`runs/r26_r28_spares.rst`).
+- The Liberty views are renewed; the LEF is unchanged.
+
+What release 1.3 leaves open:
+
+- No metal-only change has been made with the spares yet: their reach and use rest on
+  the counts of `make spares`, and the steps of *Ludlow-DPD specification*, section
+  Spare cells, have not been run. A spare flop used by a fix needs a clock connection in
+  metal to a leaf net of the clock that it needs.
+- Power, the static drop, the SRAM clock lead and every path through an SRAM rest on
+  the typical-only SRAM views and are estimates.
+- Review rows I1 and I2 (the reset windows at the slave) remain listed misses, and
+  mutant 96 survives and mutant 14 cannot be caught at M = 2, as in release 1.2.
+- Power recovery on the logic and register clocking in the RTL were not tried.
+- The views carry no arc between the two clock pins, so the chip checks the skew between
+  them itself. No mirrored copy of the block has been placed, routed or checked, and the
+  chip's flat timing of eight copies has not been run.
 
 ## Release 1.2
 
@@ -247,7 +309,8 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make views` | the hand-off views in `build/ludlow_dpd/views/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
 | `make views-check` | each Liberty view against the flat timing of the final database at its corner |
 | `make crossings` | the paths between the two clocks, per direction and check, in both modes at WC, TC and BC |
+| `make spares` | the spare cells of the final database: by type and cluster, the farthest cell, ties, open outputs, scan chains and reach (`build/ludlow_dpd/final_spares.txt`) |
 | `make views-commit` | copies the LEF and Liberty views into `views/` |
-| `make signoff` | every stage to GDS, the views, the own scan shift, reset, SLVT, slice, clock and crossing scripts, and the full `signoff` run |
+| `make signoff` | every stage to GDS, the views, the own scan shift, reset, SLVT, slice, spare, clock and crossing scripts, and the full `signoff` run |
 
 `.ci/run` installs what it needs and runs `make ci`. Build products go to `build/`.
