@@ -108,3 +108,8 @@ proc legalize {} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# a speed grade's own values (flow/settings.tcl)
+dict for {name value} $grade_backend {
+  set $name $value
+}

@@ -3,7 +3,7 @@ source flow/load.tcl
 source flow/backend.tcl
 set_thread_count $threads
 open_corners $build_dir/scan.odb 0
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set block [ord::get_db_block]
 
 proc um {dbu} {
@@ -406,7 +406,7 @@ legalize
 # propagated clocks and port budgets against the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -661,7 +661,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   legalize
   estimate_parasitics -placement
 }
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 # timing repair at both corners
 estimate_parasitics -placement

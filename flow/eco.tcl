@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build_dir/$eco_input.spef
 }
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

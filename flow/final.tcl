@@ -23,7 +23,7 @@ write_spef $build_dir/final.spef
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $build_dir/final.spef
 }
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 
 set prefix $build_dir/final_
 set slow_corner [lindex [dict keys $corners] 0]

@@ -4,7 +4,7 @@ source flow/backend.tcl
 set_thread_count $threads
 open_corners $build_dir/cts.odb 1
 estimate_parasitics -placement
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set block [ord::get_db_block]
 
 # global route

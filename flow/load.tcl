@@ -32,10 +32,10 @@ proc set_layer_parasitics {} {
 
 # Every stage after the floorplan starts from the database of the one before, with the same views, parasitics and limits.
 proc open_stage {database} {
-  global platform_dir dont_use_cells signal_layers clock_layers
+  global platform_dir dont_use_cells signal_layers clock_layers sdc_dir
   read_libraries
   read_db $database
-  read_sdc constraints/func.sdc
+  read_sdc $sdc_dir/func.sdc
   set_layer_parasitics
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

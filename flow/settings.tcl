@@ -110,3 +110,12 @@ set region_density_limit 0.60
 set slvt_limit_pct 25.0
 set displacement_limit 2.0
 set report_slack_margin 50.0
+
+# Constraints of the modes and of the views, in the folder of the speed grade
+set sdc_dir constraints
+# settings of flow/backend.tcl that a speed grade overrides, as name and value
+set grade_backend {}
+# A speed grade other than the release's (GRADE set) takes its own settings from flow/grade_$GRADE.tcl.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/grade_$::env(GRADE).tcl
+}

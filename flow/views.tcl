@@ -1,6 +1,6 @@
 # Hand-off views of the final database. A Liberty view is written in a session that holds its corner alone, since with
 # several corners loaded the fast view gets the slow corner's clock-to-output delays. VIEW names the session:
-#   SS, TT or FF  the Liberty view at that corner, from constraints/views.sdc
+#   SS, TT or FF  the Liberty view at that corner, from constraints/views.sdc (the grade's folder)
 #   func          the LEF abstract, and the SDC of the functional mode with the tree's reference pins resolved
 #   scan_shift    the SDC of the scan shift mode, likewise
 source flow/settings.tcl
@@ -49,7 +49,7 @@ if {$view in {func scan_shift}} {
     puts -nonewline $file "# $header\n$head$obstructions"
     close $file
   }
-  read_sdc constraints/$view.sdc
+  read_sdc $sdc_dir/$view.sdc
   write_sdc -digits 3 -no_timestamp $out/${design}_$view.sdc
   exit
 }
@@ -57,7 +57,7 @@ if {$view in {func scan_shift}} {
 set corners [dict create $view $view]
 open_corners $build_dir/final.odb 1
 read_spef $build_dir/final.spef
-read_sdc constraints/views.sdc
+read_sdc $sdc_dir/views.sdc
 set model $build_dir/views_$view.model.lib
 write_timing_model -library_name ${design}_$view -cell_name $design $model
 

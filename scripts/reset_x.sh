@@ -4,7 +4,7 @@ source scripts/gate_models.sh
 
 design=${1:-build/ludlow_dpd/synth.v}
 name=$(basename "$design")
-work=build/dft/reset_x/${name%.*}
+work=$(dirname "$design")/dft/reset_x/${name%.*}
 start=$(date +%s)
 mkdir -p "$work"
 

@@ -4,7 +4,7 @@ source scripts/gate_models.sh
 
 database=${1:-build/ludlow_dpd/scan.odb}
 report=${2:-$(dirname "$database")/scan_chains.txt}
-work=build/dft/shift/$(basename "$database" .odb)
+work=$(dirname "$database")/dft/shift/$(basename "$database" .odb)
 start=$(date +%s)
 mkdir -p "$work"
 

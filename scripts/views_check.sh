@@ -9,7 +9,7 @@ export BUILD_DIR=${BUILD_DIR:-build/ludlow_dpd}
 build=$BUILD_DIR
 lib=${2:-$build/views/ludlow_dpd_$corner.lib}
 tolerance_ps=${VIEWS_TOLERANCE_PS:-10}
-work=build/views_check/$corner
+work=$build/views_check/$corner
 mkdir -p "$work"
 
 fail() {

@@ -10,7 +10,7 @@ if {[info exists ::env(SPEF)]} {
 } else {
   estimate_parasitics -placement
 }
-read_sdc constraints/func.sdc
+read_sdc $sdc_dir/func.sdc
 set block [ord::get_db_block]
 
 proc register_of {iterm} {

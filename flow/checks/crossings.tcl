@@ -12,7 +12,7 @@ if {![dict exists {WC SS TC TT BC FF} $corner]} {
   puts "crossings FAILED: no corner $corner"
   exit 1
 }
-if {![file exists constraints/$mode.sdc]} {
+if {![file exists $sdc_dir/$mode.sdc]} {
   puts "crossings FAILED: no SDC of mode $mode"
   exit 1
 }
@@ -57,7 +57,7 @@ proc corner_libs {vt corner} {
 set corners [dict create $corner $tag]
 open_corners $::env(DATABASE) 1
 read_spef $::env(SPEF)
-read_sdc constraints/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 
 set report [open $build_dir/[file rootname [file tail $::env(DATABASE)]]_crossings_${mode}_$corner.txt w]
 set failed 0

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 set mode $::env(MODE)
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$mode.sdc"}]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$sdc_dir/$mode.sdc"}]
 set database $::env(DATABASE)
 read_libraries
 read_db $database

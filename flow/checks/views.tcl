@@ -13,16 +13,14 @@ if {$side eq "flat"} {
   set corners [dict create $corner $corner]
   open_corners $build_dir/final.odb 1
   read_spef $build_dir/final.spef
-  read_sdc constraints/views.sdc
+  read_sdc $sdc_dir/views.sdc
   unset_timing_derate
 } else {
   read_liberty $::env(LIB)
   read_verilog $::env(WRAPPER)
   link_design views_top
-  create_clock -name core_clk -period 813.8 [get_ports core_clk]
-  create_clock -name axi_clk -period 1627.6 [get_ports axi_clk]
-  set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports scan_en]
+  source flow/settings.tcl
+  read_sdc $sdc_dir/views.sdc
 }
 set_load 4.0 [all_outputs]
 set_input_transition 10.0 [all_inputs]
