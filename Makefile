@@ -13,17 +13,29 @@ BUILD ?= build/$(DESIGN)_m$(MEMORY_DEPTH)
 RTL = $(patsubst $(PACKAGE),$(BUILD)/ludlow_dpd_pkg.sv,$(RTL_LIST))
 endif
 
+# A speed grade other than the release's (GRADE=fast) takes its settings from flow/grade_$(GRADE).tcl and its
+# constraints from constraints/$(GRADE)/; GRADE unset builds the release grade.
+GRADE ?=
+ifeq ($(GRADE),)
+SDC_DIR = constraints
+GRADE_FILES =
+else
+SDC_DIR = constraints/$(GRADE)
+GRADE_FILES = flow/grade_$(GRADE).tcl constraints/scan_shift.sdc
+endif
+
 export BUILD_DIR = $(BUILD)
 export RTL_FILES = $(RTL)
+export GRADE
 export QT_QPA_PLATFORM = offscreen
 
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 RUN = flow/stage.sh
-COMMON = flow/settings.tcl flow/load.tcl
-SDC = constraints/func.sdc constraints/scan_shift.sdc constraints/environment.sdc
+COMMON = flow/settings.tcl flow/load.tcl $(GRADE_FILES)
+SDC = $(SDC_DIR)/func.sdc $(SDC_DIR)/scan_shift.sdc constraints/environment.sdc
 SIGNOFF = signoff run -j $(THREADS) signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan slices place repair report image checks ci-flow ci early cells clean \
+.PHONY: all synth floorplan slices place repair report paths image checks ci-flow ci early cells clean \
   scan cts global_route route eco final gds clocks crossings slices-final spares image-final layout views views-check signoff \
   views-commit scan-shift reset-x slvt-final scan-shift-cut reset-x-lost-reset clocks-late-sram
 
@@ -34,7 +46,7 @@ ifneq ($(MEMORY_DEPTH),)
 	@mkdir -p $(BUILD)
 	@sed 's/localparam int MEMORY_DEPTH = [0-9]*;/localparam int MEMORY_DEPTH = $(MEMORY_DEPTH);/' $(PACKAGE) > $(BUILD)/ludlow_dpd_pkg.sv
 endif
-	@$(RUN) synth "$(RTL) flow/synth.tcl flow/settings.tcl" "$(BUILD)/synth.v" yosys -c flow/synth.tcl
+	@$(RUN) synth "$(RTL) flow/synth.tcl flow/settings.tcl $(GRADE_FILES)" "$(BUILD)/synth.v" yosys -c flow/synth.tcl
 
 floorplan: synth
 	@$(RUN) floorplan "$(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(COMMON)" "$(BUILD)/floorplan.odb" \
@@ -57,6 +69,13 @@ report: repair
 	  env DATABASE=$(BUILD)/repair.odb $(OPENROAD) flow/displacement.tcl
 	@cat $(BUILD)/repair_summary.txt $(BUILD)/repair_displacement.txt
 
+# worst setup paths by class (forward stage, SRAM, engine, register file, crossings, ports) with the scan flops in
+PATHS_STAGE ?= scan
+paths: scan
+	@$(RUN) paths-$(PATHS_STAGE) "$(BUILD)/$(PATHS_STAGE).odb $(BUILD)/slices.txt flow/paths.tcl $(SDC) $(COMMON)" \
+	  "$(BUILD)/$(PATHS_STAGE)_classes.txt" env REPORT_STAGE=$(PATHS_STAGE) $(OPENROAD) flow/paths.tcl
+	@cat $(BUILD)/$(PATHS_STAGE)_classes.txt
+
 image: repair
 	@$(RUN) image "$(BUILD)/repair.odb flow/image.tcl" "$(BUILD)/repair.png" env DATABASE=$(BUILD)/repair.odb $(OPENROAD) flow/image.tcl
 
@@ -64,7 +83,7 @@ image: repair
 BACKEND = $(COMMON) flow/backend.tcl
 
 scan: repair
-	@$(RUN) scan "$(BUILD)/repair.odb flow/scan.tcl flow/settings.tcl" "$(BUILD)/scan.odb $(BUILD)/scan_chains.txt" \
+	@$(RUN) scan "$(BUILD)/repair.odb flow/scan.tcl flow/settings.tcl $(GRADE_FILES)" "$(BUILD)/scan.odb $(BUILD)/scan_chains.txt" \
 	  env DATABASE=$(BUILD)/repair.odb $(OPENROAD) flow/scan.tcl
 
 cts: scan
@@ -147,7 +166,7 @@ layout: gds image-final
 
 # hand-off views: GDS, LEF, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of each mode
 VIEWS = $(BUILD)/views
-VIEW_INPUTS = $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl flow/views_liberty.py constraints/views.sdc $(SDC) \
+VIEW_INPUTS = $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl flow/views_liberty.py $(SDC_DIR)/views.sdc $(SDC) \
   $(BACKEND)
 views: gds
 	@for corner in SS TT FF; do \
@@ -208,8 +227,17 @@ views-commit: views
 
 # The own checks (clock rules, crossing report, slice report, spare cells, scan shift, four-state reset, SLVT share,
 # Liberty views against the flat timing) and the sign-off command all run at each level, and the target fails at the
-# end if any of them failed.
-signoff: layout views eco1
+# end if any of them failed. The grade fast builds and signs off beside the release's two levels, at its own thread
+# count, with its output in build/ludlow_dpd_fast.signoff.log.
+signoff:
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory fast-signoff > build/$(FAST).signoff.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory release-signoff || status=1; \
+	wait $$fast || { echo "signoff: $(FAST) failed"; status=1; }; \
+	echo "signoff: $(FAST), from build/$(FAST).signoff.log"; cat build/$(FAST).signoff.log; \
+	exit $$status
+
+release-signoff: layout views eco1
 	@status=0; \
 	for check in clocks crossings slices-final spares scan-shift reset-x slvt-final views-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
@@ -262,16 +290,22 @@ ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" F
 
 .PHONY: eco1-src eco1-synth metal eco1 eco1-checks eco1-views-commit image-metal
 
-# copies of rtl/ and tb/ with the change's patches; rewritten only when their content differs
-eco1-src:
-	@rm -rf $(ECO1_BUILD)/src.new && mkdir -p $(ECO1_BUILD)/src.new
-	@cp -r rtl tb $(ECO1_BUILD)/src.new/
-	@cd $(ECO1_BUILD)/src.new && for patch in $(ECO1_PATCHES); do \
-	  patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch || { echo "eco1-src: $$patch does not apply"; exit 1; }; \
+# Copies of rtl/ and tb/ with a list of patches, in a build folder's src/; rewritten only when their content differs.
+# $(call patched_sources,TARGET,BUILD,PATCHES)
+define patched_sources
+	@rm -rf $(2)/src.new && mkdir -p $(2)/src.new
+	@cp -r rtl tb $(2)/src.new/
+	@cd $(2)/src.new && for patch in $(3); do \
+	  patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
 	done
-	@if [ -d $(ECO1_SRC) ] && diff -r -q $(ECO1_SRC) $(ECO1_BUILD)/src.new >/dev/null; then \
-	  rm -rf $(ECO1_BUILD)/src.new; echo "eco1-src: up to date"; \
-	else rm -rf $(ECO1_SRC) && mv $(ECO1_BUILD)/src.new $(ECO1_SRC) && echo "eco1-src: patched copies in $(ECO1_SRC)"; fi
+	@if [ -d $(2)/src ] && diff -r -q $(2)/src $(2)/src.new >/dev/null; then \
+	  rm -rf $(2)/src.new; echo "$(1): up to date"; \
+	else rm -rf $(2)/src && mv $(2)/src.new $(2)/src && echo "$(1): patched copies in $(2)/src"; fi
+endef
+
+# copies of rtl/ and tb/ with the change's patches
+eco1-src:
+	$(call patched_sources,eco1-src,$(ECO1_BUILD),$(ECO1_PATCHES))
 
 # the patched RTL through the unchanged synthesis script: the level's files.synth
 eco1-synth: eco1-src
@@ -314,3 +348,67 @@ eco1-views-commit: eco1
 	  cp $$file views/eco1/ || exit 1; \
 	done
 	@ls -l views/eco1
+
+# ---------------------------------------------------------------------------------------------------------------
+# Level ludlow_dpd_fast: the speed grade fast at 1351.68 MHz (specification, section Speed grade fast), a new build
+# from synthesis of release 1.4's RTL (rtl/ with eco/eco1/rtl.patch, and the grade's own patches in grades/fast/) in
+# the release's outline and pins. Its bench is the locked tb/ with eco/eco1/tb.patch; the grade's design file sets
+# only +period_ns. It builds at a thread count of its own (flow/grade_fast.tcl), beside the release's levels.
+FAST = $(DESIGN)_fast
+FAST_BUILD = build/$(FAST)
+FAST_SRC = $(FAST_BUILD)/src
+FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL_LIST))
+FAST_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard grades/fast/*.patch))
+FAST_THREADS = 6
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL="$(FAST_RTL)" GRADE=fast THREADS=$(FAST_THREADS)
+FAST_SIGNOFF = signoff run -j $(FAST_THREADS) signoff/$(FAST).toml
+
+.PHONY: fast-src fast-synth fast-place fast-global-route fast fast-dropin fast-checks fast-signoff fast-views-commit release-signoff
+
+fast-src:
+	$(call patched_sources,fast-src,$(FAST_BUILD),$(FAST_PATCHES))
+
+fast-synth: fast-src
+	@$(FAST_MAKE) synth
+
+# the placed and repaired design, its report and picture, where the grade's ideas are judged
+fast-place: fast-src
+	@$(FAST_MAKE) report paths image
+
+# the clock tree and global route, where the routed timing is first judged
+fast-global-route: fast-src
+	@$(FAST_MAKE) global_route
+
+# the level's layout and views
+fast: fast-src
+	@$(FAST_MAKE) layout views
+
+# the grade's abstract against release 1.4's: same size, symmetry and pins
+fast-dropin: fast
+	python3 scripts/lef_dropin.py views/eco1/$(DESIGN).lef $(FAST_BUILD)/views/$(DESIGN).lef
+
+# the own checks at the level
+fast-checks: fast
+	@status=0; \
+	for check in $(ECO1_CHECKS); do \
+	  $(FAST_MAKE) $$check || { echo "signoff: $(FAST) $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory fast-dropin || status=1; \
+	exit $$status
+
+# the level's own checks and its sign-off
+fast-signoff: fast
+	@status=0; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	$(FAST_SIGNOFF) --out build/signoff/$(FAST) || status=1; \
+	exit $$status
+
+fast-views-commit: fast
+	@mkdir -p views/fast
+	@for file in $(FAST_BUILD)/views/$(DESIGN).lef $(FAST_BUILD)/views/$(DESIGN)_SS.lib $(FAST_BUILD)/views/$(DESIGN)_TT.lib \
+	  $(FAST_BUILD)/views/$(DESIGN)_FF.lib; do \
+	  head -1 $$file | grep -q 'generated by flow/views.tcl' || \
+	    { echo "fast-views-commit: $$file lacks the generator line"; exit 1; }; \
+	  cp $$file views/fast/ || exit 1; \
+	done
+	@ls -l views/fast
