@@ -1717,6 +1717,238 @@ stayed open.
 M6 to M9 and the vias from V5 up keep every shape of release 1.3, which the level's
 [frozen] check holds.
 
+Speed grade fast
+================
+
+A transmitter with a wider instantaneous bandwidth runs the same predistorter at
+1351.68 MHz, eleven times the 122.88 MHz radio reference, with one sample per core cycle
+and ``axi_clk`` at half that rate (675.84 MHz). This speed grade is the level
+``ludlow_dpd_fast``, a new build from synthesis of release 1.4's RTL, which is release
+1.3's RTL with the clip flags of ``STATUS`` (``rtl/`` with ``eco/eco1/rtl.patch``). It
+keeps the release's outline and every pin, so that a chip can take either grade in the
+same slot. Releases 1.3 and 1.4 stay as they are, and ``make`` keeps rebuilding them.
+``make fast`` builds the level in ``build/ludlow_dpd_fast``, with the settings of
+``flow/grade_fast.tcl`` and the constraints of ``constraints/fast/``. An RTL change that
+the grade needs is a patch under ``grades/fast/``, applied after the eco1 patch, and
+comes with the path report that calls for it. The figures below are limits and
+estimates from the release's design, since the grade has not been built yet.
+
+Clocks of the grade
+-------------------
+
+.. list-table:: Functional mode, in ps
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock or crossing
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 739.8
+     - 22.2
+     - 8
+   * - ``axi_clk``
+     - 1479.6
+     - 44.4
+     - 8
+   * - ``core_clk`` to ``axi_clk``
+     -
+     - 64.4
+     - 28
+   * - ``axi_clk`` to ``core_clk``
+     -
+     - 42.2
+     - 28
+
+The setup uncertainty is 3% of each period, rounded up to 0.1 ps. The 20 ps skew between
+the clock pins is carried as inter-clock uncertainty as in the release grade (section
+Clock pins and skew), each value being the capturing clock's own uncertainty plus 20 ps.
+An AXI-to-core path has 739.8 ps, and a core-to-AXI path 739.8 or 1479.6 ps.
+Scan shift keeps the 10 ns test clock and the release's constraints unchanged, because
+the tester shifts at 100 MHz for both grades.
+
+Port budgets of the grade
+-------------------------
+
+The data ports keep the release's budgets in picoseconds, because the delays of the
+neighbouring blocks do not shrink with this block's clock. The whole cut in the period
+therefore comes off the time inside the block. The columns are those of section Port
+budgets, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 13 13 18 10 12
+
+   * - Ports
+     - Period
+     - Outside
+     - Uncertainty
+     - Register
+     - Derate
+     - Inside
+   * - ``tx_*``
+     - 739.8
+     - 285
+     - 22.2
+     - setup 35
+     - 10
+     - about 390
+   * - ``fb_*``
+     - 739.8
+     - 410
+     - 22.2
+     - setup 35
+     - 10
+     - about 265
+   * - ``carrier_*``, ``peaking_*``
+     - 739.8
+     - 325
+     - 22.2
+     - clock-to-output 84
+     - 10
+     - about 300
+   * - ``s_axi_*`` inputs
+     - 1479.6
+     - 900
+     - 44.4
+     - setup 35
+     - 10
+     - about 490
+   * - ``s_axi_*`` outputs
+     - 1479.6
+     - 900
+     - 44.4
+     - clock-to-output 84
+     - 10
+     - about 440
+   * - ``core_rst_n``
+     - 739.8
+     - 369.9
+     - 22.2
+     - setup 35
+     - 10
+     - about 305
+   * - ``axi_rst_n``
+     - 1479.6
+     - 739.8
+     - 44.4
+     - setup 35
+     - 10
+     - about 650
+
+The budgets of the resets (half a period of their clock) and of the scan ports (a fifth)
+follow the grade. In functional mode ``scan_en``, ``scan_in[6:0]`` and
+``scan_out[6:0]`` have 148.0 ps on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]``
+296.0 ps on ``axi_clk``.
+
+Stage budget at 739.8 ps
+------------------------
+
+.. list-table:: One core stage at the slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 739.8
+   * - Setup uncertainty, 3%
+     - -22.2
+   * - LVT scan-flop clock-to-output at 3 fF
+     - -78 to -84
+   * - Setup
+     - -31 to -35
+   * - 5% derate on clock-to-output, logic and wire and on unshared clock branches
+     - about -42
+   * - Left for logic and wire
+     - about 555
+
+The multiplier stages 5 and 8 take about 560 ps with the release's LVT cells (section
+Stage budget), so at this period they leave nothing, and the setup margin of +10 ps
+needs about 15 ps more. The grade therefore needs faster cells on its longest paths.
+The first means is the SLVT share, up to the specification's 25% of the cells, then
+cell sizing and useful skew, with the port registers held to their window. Only then is
+the RTL changed, by retiming logic between stages, splitting a sum over two stages or
+registering an SRAM output. Such a change must keep the forward latency of exactly 12
+cycles and the 2M+3 engine cycles per captured sample, which the unchanged testbench
+expects.
+
+SRAM paths at 739.8 ps
+----------------------
+
+The SRAM model is typical-only, so these figures are estimates. With the release's
+derated read of 240 ps, its setup of 50 ps and an SRAM clock 65 ps ahead at the slow
+corner, read data settle 175 ps after the registers' clock edge, as in the release. The
+coefficient register of stage 7 samples at 739.8 - 22.2 - 35 = 682.6 ps, which leaves
+about 510 ps for the bank select and the wire to the channel, against about 580 ps in
+the release. Address and write data have about 520 ps, against about 590 ps.
+
+Latency and rate
+----------------
+
+The forward path takes one sample per core cycle, and the engine 2M+3 core cycles per
+captured sample (7 at M = 2). The latency is at most 17 core cycles, 12.58 ns at
+739.8 ps, and equal on both outputs. The release's 12 cycles take 8.88 ns at this grade,
+against 9.77 ns at 813.8 ps.
+
+Layout and power targets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - Limit
+   * - Outline and pins
+     - Die of 240.840 by 120.420 um, every pin at the same place and on the same
+       layer as in release 1.4
+   * - Cells, layers and supply
+     - SLVT at most 25% of the cells, signal on M1 to M7 and power on M8 and M9, static
+       drop at most 3% of the supply on each rail
+   * - Design margins, with the 20 ps pin skew in
+     - Setup at least +10 ps at SS, hold at least +6 ps at SS and FF, in both modes
+   * - Port registers
+     - Within 5% of their clock's period from that clock's mean (37.0 ps on
+       ``core_clk``, 74.0 ps on ``axi_clk``)
+   * - Clock tree
+     - ``axi_clk`` mean within 30 ps of the ``core_clk`` mean, SRAM clock lead of at
+       least 40 ps at the fast corner, clock-pin slew under 60 ps at TT
+   * - Slice columns
+     - Every forward-path register within 2 um of its site after routing, the two
+       ``clip_result`` registers included
+   * - Spare cells
+     - Release 1.3's rules (section Spare cells)
+   * - Standard-cell power on the workload at TT
+     - At most 28.67 mW at the grade's clock
+
+The outline and pins are checked by a diff of the ``SIZE``, ``PIN`` and ``SYMMETRY``
+statements of ``views/eco1/ludlow_dpd.lef`` and ``views/fast/ludlow_dpd.lef``. Because
+the eco1 abstract lists ``VDD`` and ``VSS`` first, the ``PIN`` statements are compared
+by name and not by their order in the file.
+
+The two ``clip_result`` registers come from synthesis like the other result registers
+of stage 11 and get slice sites in their columns, which closes review row E1 at this
+level (*Ludlow-DPD design review*, section Review of the metal-only change eco1). The
+spare clusters are made afresh on the grade's placement. Their places and mixes need not
+match release 1.3's, and the eco1 mapping of spares has no use at this level.
+
+The power target is release 1.2's goal of 26.07 mW scaled by the clock ratio of 1.1
+(28.677 mW, rounded down), which keeps the energy per sample. The scaling also covers
+the leakage, which does not grow with the clock. At equal leakage the dynamic share of
+the goal may therefore grow by 10% plus a tenth of the leakage, and a larger SLVT share,
+which leaks more, takes from that.
+
+Bench and views
+---------------
+
+The grade's bench is the locked testbench with ``eco/eco1/tb.patch``, run with
+``+period_ns=0.7398`` and no other change, and its workload run gives the activity for
+the power figure. The abstract and the Liberty models at SS, TT and FF are written from
+``constraints/fast/views.sdc`` and committed under ``views/fast/``, and sign-off compares
+them with the views of each build.
+
 Clock structure
 ===============
 
