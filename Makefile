@@ -3,9 +3,14 @@ THREADS = 8
 PACKAGE = rtl/ludlow_dpd_pkg.sv
 RTL_LIST := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# A memory depth other than the committed one builds from a copy of the package, in a build folder of its own.
+# A memory depth other than the committed one builds from a copy of the package, in a build folder of its own, and so
+# does a speed grade, from the patched copies in its folder (make fast-src).
 MEMORY_DEPTH ?=
-ifeq ($(MEMORY_DEPTH),)
+GRADE ?=
+ifneq ($(GRADE),)
+BUILD ?= build/$(DESIGN)_$(GRADE)
+RTL = $(addprefix $(BUILD)/src/,$(RTL_LIST))
+else ifeq ($(MEMORY_DEPTH),)
 BUILD ?= build/$(DESIGN)
 RTL = $(RTL_LIST)
 else
@@ -15,7 +20,6 @@ endif
 
 # A speed grade other than the release's (GRADE=fast) takes its settings from flow/grade_$(GRADE).tcl and its
 # constraints from constraints/$(GRADE)/; GRADE unset builds the release grade.
-GRADE ?=
 ifeq ($(GRADE),)
 SDC_DIR = constraints
 GRADE_FILES =
@@ -127,7 +131,8 @@ clocks: final
 
 # paths between the two clocks of each mode, per direction and check, at each corner; fails when it cannot read a
 # clock pair, mode or corner (six runs side by side, two threads each)
-REPORT_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+CROSSING_THREADS = 2
+REPORT_OPENROAD = openroad -no_init -no_splash -threads $(CROSSING_THREADS) -exit
 crossings: final
 	@status=0; pids=""; \
 	for mode in func scan_shift; do for corner in WC TC BC; do \
@@ -193,6 +198,12 @@ reset-x: synth final
 slvt-final: final
 	DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/checks/slvt.tcl
 
+# the router's own check over the die, with the tiles as stored and moved by half a tile; fails on a marker outside
+# the allowed tile-edge classes
+.PHONY: router-drc router-drc-near-wires
+router-drc: final
+	DATABASE=$(BUILD)/final.odb $(OPENROAD) flow/checks/router_drc.tcl
+
 # the own scan, reset and clock checks must fail on these broken inputs
 scan-shift-cut: scan
 	@mkdir -p build/dft
@@ -203,6 +214,12 @@ clocks-late-sram: final
 	@mkdir -p build/dft
 	env DATABASE=$(BUILD)/final.odb OUTPUT=build/dft/late_sram_clock.odb $(OPENROAD) tests/cases/late_sram_clock.tcl
 	! env CORNER=BC DATABASE=build/dft/late_sram_clock.odb $(OPENROAD) flow/checks/clocks.tcl
+
+router-drc-near-wires: final
+	@mkdir -p build/dft
+	env DATABASE=$(BUILD)/final.odb OUTPUT=build/dft/near_wires.odb $(OPENROAD) tests/cases/near_wires.tcl
+	! env BUILD_DIR=build/dft DATABASE=build/dft/near_wires.odb $(OPENROAD) flow/checks/router_drc.tcl
+	grep -q '^router drc FAILED: confirmed marker, .*Metal Spacing on M4 .*net:near_wire_a net:near_wire_b' build/dft/final_router_drc.txt
 
 reset-x-lost-reset: synth
 	@mkdir -p build/dft
@@ -262,9 +279,10 @@ early: place
 
 ci-flow: checks early
 
-ci: ci-flow eco1-src
+ci: ci-flow eco1-src fast-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
 	signoff run -j $(THREADS) signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco1.ci
+	signoff run -j $(THREADS) signoff/$(DESIGN)_fast.toml --only lock,design,bench --out build/signoff/$(DESIGN)_fast.ci
 
 # cell counts of the first synthesis at both memory depths
 cells:
@@ -360,7 +378,8 @@ FAST_SRC = $(FAST_BUILD)/src
 FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL_LIST))
 FAST_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard grades/fast/*.patch))
 FAST_THREADS = 6
-FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL="$(FAST_RTL)" GRADE=fast THREADS=$(FAST_THREADS)
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL="$(FAST_RTL)" GRADE=fast THREADS=$(FAST_THREADS) \
+  CROSSING_THREADS=1
 FAST_SIGNOFF = signoff run -j $(FAST_THREADS) signoff/$(FAST).toml
 
 .PHONY: fast-src fast-synth fast-place fast-global-route fast fast-dropin fast-checks fast-signoff fast-views-commit release-signoff
@@ -390,7 +409,7 @@ fast-dropin: fast
 # the own checks at the level
 fast-checks: fast
 	@status=0; \
-	for check in $(ECO1_CHECKS); do \
+	for check in $(ECO1_CHECKS) router-drc; do \
 	  $(FAST_MAKE) $$check || { echo "signoff: $(FAST) $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory fast-dropin || status=1; \
