@@ -1,12 +1,20 @@
 source flow/settings.tcl
 source flow/load.tcl
+source flow/backend.tcl
 set_thread_count $threads
 set stage_name $::env(REPORT_STAGE)
-if {$stage_name ni {place repair scan}} {
-  set ::clock_tree_built 1
+
+# Before the tree, the placed stages' own views and ideal clocks; after it, the back end's views, clock wire and
+# propagated clocks at the slow corner, as its repairs see them.
+if {$stage_name in {place repair scan}} {
+  open_stage $build_dir/$stage_name.odb
+  estimate_parasitics -placement
+} else {
+  set corners {WC SS}
+  open_corners $build_dir/$stage_name.odb 1
+  read_sdc $sdc_dir/func.sdc
+  estimate_parasitics -placement
 }
-open_stage $build_dir/$stage_name.odb
-estimate_parasitics -placement
 
 # registers of each forward stage, from the slice sites, whose names there keep the escapes of the netlist
 set stage_of [dict create]

@@ -24,7 +24,7 @@ sdc = ["constraints/fast/func.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+sdc = ["constraints/fast/scan_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -40,7 +40,7 @@ reason = "scan flops replace the plain ones after synthesis, and the chains are 
 
 # the workload at the grade's clock
 [power]
-workload = "test=workload +period_ns=0.7398"
+workload = "test=workload,period_ns=0.7398"
 
 # Standard-cell power on the workload at the typical corner, the macros' figure left out: release 1.2's goal of
 # 26.07 mW scaled by the clock ratio 1.1, so that the grade keeps the energy per sample.
@@ -48,6 +48,15 @@ workload = "test=workload +period_ns=0.7398"
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 28.67
+
+# the specification's design margins: setup at SS, hold at SS and FF in both modes (TT is held to them too)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
 
 [[allow]]
 what = "constant_output"
@@ -115,3 +124,24 @@ build = "tclsh tests/cases/changed_arc.tcl build/ludlow_dpd_fast/views/ludlow_dp
 command = "make -o views -o final views-check THREADS=1 BUILD=build/ludlow_dpd_fast GRADE=fast"
 says = "setup tx_valid: flat"
 needs = ["build/ludlow_dpd_fast/final.odb", "build/ludlow_dpd_fast/final.spef", "build/ludlow_dpd_fast/views/ludlow_dpd.v"]
+
+[[fault]]
+name = "late_port_register"
+build = "env DATABASE=build/ludlow_dpd_fast/final.odb OUTPUT=build/ludlow_dpd_fast/final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/late_port_register.tcl"
+command = "make -o final clocks THREADS=1 BUILD=build/ludlow_dpd_fast GRADE=fast"
+says = "clocks FAILED: a port register of core_clk lies"
+needs = ["build/ludlow_dpd_fast/final.odb", "build/ludlow_dpd_fast/final.spef"]
+
+[[fault]]
+name = "moved_pin"
+build = "sed -i 's/RECT  0 117.36 0.5 117.384 ;/RECT  0 117.144 0.5 117.168 ;/' build/ludlow_dpd_fast/views/ludlow_dpd.lef"
+command = "python3 scripts/lef_dropin.py views/eco1/ludlow_dpd.lef build/ludlow_dpd_fast/views/ludlow_dpd.lef"
+says = "lef drop-in FAILED: 1 differences"
+needs = ["build/ludlow_dpd_fast/views/ludlow_dpd.lef"]
+
+[[fault]]
+name = "near_wires"
+build = "env DATABASE=build/ludlow_dpd_fast/final.odb OUTPUT=build/ludlow_dpd_fast/final.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/near_wires.tcl"
+command = "make -o final router-drc THREADS=1 BUILD=build/ludlow_dpd_fast GRADE=fast"
+says = "router drc FAILED: confirmed marker"
+needs = ["build/ludlow_dpd_fast/final.odb"]

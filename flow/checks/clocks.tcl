@@ -86,6 +86,7 @@ dict for {clock pins} $latencies {
   foreach entry $ports {
     set worst [expr {max($worst, abs([lindex $entry 1] - $mean))}]
   }
+  dict set port_distances $clock $worst
   line [format "%-9s %9d %7.1f %7.1f %7.1f %7.1f %7.1f" $clock [llength $values] $mean [tcl::mathfunc::min {*}$values] \
     [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $worst]
   foreach entry $srams {
@@ -103,6 +104,17 @@ line "ports: largest distance of a port register from its clock's mean, limit $p
 # within the match of the core_clk mean at every corner, and each SRAM clock pin ahead of the core_clk mean by the
 # lead at the fast corner. Port skew and clock-pin slew are sign-off's, and are only reported here.
 set failures {}
+# A grade whose chip keeps the release's pin budget holds its port registers closer to the mean than sign-off's window
+# (specification, section Speed grade fast).
+if {[info exists port_register_limits] && [dict exists $port_register_limits $corner]} {
+  set limit [dict get $port_register_limits $corner]
+  line "port registers, limit $limit from their clock's mean at $corner"
+  dict for {clock distance} $port_distances {
+    if {$distance > $limit} {
+      lappend failures [format "a port register of %s lies %.1f ps from its clock's mean" $clock $distance]
+    }
+  }
+}
 if {![dict exists $means core_clk] || ![dict exists $means axi_clk]} {
   lappend failures "a clock has no register"
 } else {

@@ -1,0 +1,31 @@
+# A late port register for the clock report: four buffers go ahead of the clock pin of the register that takes
+# tx_valid, which moves it about 60 ps after its clock's mean at the slow corner.
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set register ""
+foreach iterm [[[$block findBTerm tx_valid] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    set register [$iterm getInst]
+  }
+}
+if {$register eq ""} {
+  puts "no register on tx_valid"
+  exit 1
+}
+set clock [$register findITerm CLK]
+set net [$clock getNet]
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set box [$register getBBox]
+for {set index 0} {$index < 4} {incr index} {
+  set buffer [odb::dbInst_create $block $master late_port_buffer_$index]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block late_port_net_$index]
+  [$buffer findITerm Y] connect $net
+}
+$clock disconnect
+$clock connect $net
+puts "four buffers ahead of [$register getName]/CLK"
+file mkdir [file dirname $::env(OUTPUT)]
+write_db $::env(OUTPUT)
