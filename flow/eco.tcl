@@ -307,7 +307,14 @@ dict for {net_name loads} $slew_loads {
 }
 puts "eco: round $eco_round, [dict size $slew_loads] nets over the slew limit after repair_design, $slew_buffers buffered"
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+# Rebuffering reads each net's tree from the global routes, and in the grade fast's second round it stopped on a net
+# whose route reached one of its two pins (RSZ-0074). The repair then goes on from where it stopped, without buffering.
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_pin_swap -skip_buffer_removal} \
+    message]} {
+  puts "eco: round $eco_round, setup repair stopped ($message), again without buffering"
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+    -skip_buffering
+}
 
 repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_pin_swap -skip_buffer_removal
 
