@@ -145,3 +145,31 @@ build = "env DATABASE=build/ludlow_dpd_fast/final.odb OUTPUT=build/ludlow_dpd_fa
 command = "make -o final router-drc THREADS=1 BUILD=build/ludlow_dpd_fast GRADE=fast"
 says = "router drc FAILED: confirmed marker"
 needs = ["build/ludlow_dpd_fast/final.odb"]
+
+[[fault]]
+name = "turned_macro"
+build = "env DATABASE=build/ludlow_dpd_fast/place.odb OUTPUT=build/ludlow_dpd_fast/place.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/turned_macro.tcl"
+command = "env GRADE=fast BUILD_DIR=build/ludlow_dpd_fast DATABASE=build/ludlow_dpd_fast/place.odb openroad -no_init -no_splash -threads 1 -exit flow/checks/floorplan.tcl"
+says = "macros: u_capture is MY, plan R0"
+needs = ["build/ludlow_dpd_fast/place.odb", "build/ludlow_dpd_fast/floorplan.odb"]
+
+[[fault]]
+name = "open_scan_enable"
+build = "env DATABASE=build/ludlow_dpd_fast/place.odb OUTPUT=build/ludlow_dpd_fast/place.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/open_scan_enable.tcl"
+command = "env GRADE=fast BUILD_DIR=build/ludlow_dpd_fast DATABASE=build/ludlow_dpd_fast/place.odb openroad -no_init -no_splash -threads 1 -exit flow/checks/floorplan.tcl"
+says = "/SE is not on scan_en"
+needs = ["build/ludlow_dpd_fast/place.odb", "build/ludlow_dpd_fast/floorplan.odb"]
+
+[[fault]]
+name = "loose_macro"
+build = "env DATABASE=build/ludlow_dpd_fast/place.odb OUTPUT=build/ludlow_dpd_fast/place.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/loose_macro.tcl"
+command = "env GRADE=fast BUILD_DIR=build/ludlow_dpd_fast MODE=func LEGAL=0 DATABASE=build/ludlow_dpd_fast/place.odb openroad -no_init -no_splash -threads 1 -exit flow/checks/design.tcl"
+says = "macro u_memories.u_capture.u_ram: not fixed (PLACED)"
+needs = ["build/ludlow_dpd_fast/place.odb"]
+
+[[fault]]
+name = "extra_macro"
+build = "env DATABASE=build/ludlow_dpd_fast/floorplan.odb OUTPUT=build/ludlow_dpd_fast/floorplan.odb openroad -no_init -no_splash -threads 1 -exit tests/cases/extra_macro.tcl"
+command = "env GRADE=fast BUILD_DIR=build/ludlow_dpd_fast START=1 DATABASE=build/ludlow_dpd_fast/floorplan.odb openroad -no_init -no_splash -threads 1 -exit flow/checks/utilization.tcl"
+says = "utilization check FAILED on build/ludlow_dpd_fast/floorplan.odb"
+needs = ["build/ludlow_dpd_fast/floorplan.odb"]

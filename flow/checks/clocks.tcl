@@ -24,7 +24,8 @@ proc register_of {iterm} {
   return ""
 }
 
-# port registers: the flop behind each input and ahead of each output, through at most one buffer or inverter
+# port registers: the flop behind each input and ahead of each output, through at most one buffer or inverter, by the
+# timer's names, which carry no escapes
 set port_registers [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -33,7 +34,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [$net getITerms] {
     if {[$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "D" && [register_of $iterm] ne ""} {
-      dict set port_registers [register_of $iterm] [$bterm getName]
+      dict set port_registers [string map {\\ {}} [register_of $iterm]] [$bterm getName]
     }
     if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
       set name [register_of $iterm]
@@ -45,7 +46,7 @@ foreach bterm [$block getBTerms] {
         }
       }
       if {$name ne ""} {
-        dict set port_registers $name [$bterm getName]
+        dict set port_registers [string map {\\ {}} $name] [$bterm getName]
       }
     }
   }
@@ -104,16 +105,14 @@ line "ports: largest distance of a port register from its clock's mean, limit $p
 # within the match of the core_clk mean at every corner, and each SRAM clock pin ahead of the core_clk mean by the
 # lead at the fast corner. Port skew and clock-pin slew are sign-off's, and are only reported here.
 set failures {}
-# A grade whose chip keeps the release's pin budget holds its port registers closer to the mean than sign-off's window
-# (specification, section Speed grade fast).
-if {[info exists port_register_limits] && [dict exists $port_register_limits $corner]} {
-  set limit [dict get $port_register_limits $corner]
-  line "port registers, limit $limit from their clock's mean at $corner"
-  dict for {clock distance} $port_distances {
-    if {$distance > $limit} {
-      lappend failures [format "a port register of %s lies %.1f ps from its clock's mean" $clock $distance]
-    }
-  }
+# The chip reaches each copy's clock pin within its pin budget of the target, so a port register may lie only the
+# window less that budget from the core_clk mean (integration notes, section Balancing the copies).
+set pin_budget [dict get {WC 20.6 TC 23.6 BC 25.1} $corner]
+set limit [expr {$port_register_window_ps - $pin_budget}]
+line [format "core_clk port registers, limit %.1f (the window less the chip's pin budget of %.1f)" $limit $pin_budget]
+if {[dict get $port_distances core_clk] > $limit} {
+  lappend failures [format "a port register of core_clk lies %.1f ps from its clock's mean" \
+    [dict get $port_distances core_clk]]
 }
 if {![dict exists $means core_clk] || ![dict exists $means axi_clk]} {
   lappend failures "a clock has no register"

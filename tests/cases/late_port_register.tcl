@@ -1,15 +1,21 @@
-# A late port register for the clock report: four buffers go ahead of the clock pin of the register that takes
-# tx_valid, which moves it about 60 ps after its clock's mean at the slow corner.
+# A late port register for the clock report: four buffers go ahead of the clock pin of the register that drives
+# carrier_q[0], through the port buffer, which moves it about 60 ps after its clock's mean at the slow corner.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
-set register ""
-foreach iterm [[[$block findBTerm tx_valid] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-    set register [$iterm getInst]
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
   }
+  return ""
 }
-if {$register eq ""} {
-  puts "no register on tx_valid"
+set register [driver [[$block findBTerm {carrier_q[0]}] getNet]]
+if {$register ne "" && [regexp {^(BUF|INV)} [[$register getMaster] getName]]} {
+  set register [driver [[$register findITerm A] getNet]]
+}
+if {$register eq "" || ![string match SDFH* [[$register getMaster] getName]]} {
+  puts "no register behind carrier_q\[0\]"
   exit 1
 }
 set clock [$register findITerm CLK]
