@@ -410,3 +410,132 @@ term, the flag's next state and the read bit.
      - low
      - Bare labels, with one sentence on the set that meets the clear.
      - The RTL patch.
+
+Review of the speed grade fast
+==============================
+
+The grade's plan (*Ludlow-DPD specification*, section Speed grade fast, with its
+constraints, flow settings, design file, sign-off configuration and make targets) was
+reviewed in the same way by a reader who had only the requirements and that plan. Its
+periods, uncertainties, port, reset and scan budgets, stage and SRAM budgets, latency
+and power goal recompute to the figures stated. The faults are in what checks them.
+The review's serious findings are rated high and its minor ones low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The power workload of the level's sign-off is given as
+       ``test=workload +period_ns=0.7398``. That is neither the name of a bench run
+       (``test=workload,period_ns=0.7398``) nor a plusargs string. The power check
+       stops with a configuration error, so the 28.67 mW goal is never measured and
+       the level can't pass.
+     - high
+     - The workload names the run ``test=workload,period_ns=0.7398``.
+     - ``signoff run`` with ``--only power`` on the level, which no longer reports
+       the workload.
+   * - F2
+     - The ±20 ps pin skew and the chip's ±20.6 ps pin budget come from a port-register
+       window of 40.7 ps less 20.1 ps. At 739.8 ps the window is 37.0 ps. In the same
+       slot with the same chip budget, a port register may lie only 16.4 ps from its
+       mean at SS (13.4 at TT, 11.9 at FF). The grade allowed 37.0 ps, so a build at
+       30 ps would sign off and miss the neighbours' port budgets in the chip by up to
+       13.6 ps.
+     - high
+     - The grade holds its port registers to 16.4, 13.4 and 11.9 ps at SS, TT and FF,
+       which keeps the release's pin budget and skew. *Ludlow-DPD integration notes*
+       state the grade's figures.
+     - ``make clocks`` at the level, with a fault that moves one port register's clock
+       by 20 ps.
+   * - F3
+     - The design margins of the grade (setup +10 ps at SS, hold +6 ps at SS and FF)
+       were checked nowhere, because sign-off bars slack at zero. The multiplier
+       stages are planned at about -5 ps, so a build that closes them at +1 ps would
+       sign off.
+     - high
+     - Goals on ``setup_slack_ns`` (at least 0.010) and ``hold_slack_ns`` (at least
+       0.006) in the level's sign-off configuration.
+     - The level's ``goals`` check.
+   * - F4
+     - CI ran no check of the grade. It had no lock, design and bench run, no early
+       sign-off and no placed-design check, and the level lacked the release's four
+       floorplan faults. A change under which the grade's patches no longer apply, or
+       its bench fails at 0.7398 ns, would land unseen.
+     - high
+     - ``make ci`` runs lock, design and bench on the grade, and the level's
+       configuration has the four floorplan faults on its own databases. CI does not
+       place the grade, which would add about six minutes; its placement is checked by
+       the floorplan faults and the level's sign-off.
+     - ``make ci``. A dry run of it names the level.
+   * - F5
+     - ``make GRADE=fast synth``, the selection that the Makefile describes, builds
+       release 1.3's RTL at 1351.68 MHz into the release's own build folder. Beside a
+       release run it overwrites that run's netlist and databases.
+     - high
+     - GRADE selects the grade's own build folder and its patched copies of the RTL
+       unless both are given. The thread count stays in two places, the Makefile's
+       for the tools' command lines and the grade's settings for the scripts, both 6.
+     - A dry run of ``make GRADE=fast synth`` names ``build/ludlow_dpd_fast``.
+   * - F6
+     - ``make crossings`` starts six sessions of two threads whatever the level's
+       thread count is. That is 12 threads at a level of 6, and up to 24 when
+       ``make signoff`` runs the grade beside the release on 15 cores.
+     - low
+     - The grade's six crossing sessions take one thread each.
+     - A dry run of ``make fast-checks``.
+   * - F7
+     - The grade's port-register window setting is read by no flow step. The clock
+       report prints it as a limit that it never checks, and the limits were
+       rounded up (36.99 to 37.0 ps, 73.98 to 74.0 ps).
+     - low
+     - The clock check fails on the limits of F2 where a grade sets them. The window
+       of 37.0 ps stays as printed, since sign-off measures it.
+     - The fault of F2.
+   * - F8
+     - A dry run of ``make fast-signoff`` or ``make signoff`` runs the real sign-off
+       and empties the levels' report folders, because each command shares a recipe
+       line with a recursive make.
+     - low
+     - None. GNU make runs a recipe line that names ``$(MAKE)`` even in a dry run, and
+       the levels' recipes keep their status across the line. Left as it is and listed.
+     - Not covered.
+   * - F9
+     - Sign-off read the release's scan-shift constraints, while the flow reads the
+       grade's. The two are equal today only because one sources the other.
+     - low
+     - The level's scan-shift mode names the grade's constraints.
+     - The level's ``sdc`` check.
+   * - F10
+     - The drop-in comparison of the grade's abstract with release 1.4's had no fault
+       to show that it fails. The plan also named the committed abstract where make
+       compares the built one.
+     - low
+     - A fault that moves one pin shape of the built abstract. The text names the
+       built file.
+     - The level's ``faults`` check.
+   * - F11
+     - The plan gave ``scan_en`` a 148.0 ps budget in functional mode, but case
+       analysis holds it constant in both modes, so no path from it is timed.
+     - low
+     - The text says that ``scan_en`` is held in both modes and has no timed budget.
+     - The specification.
+   * - F12
+     - The grade's RTL list was the release's list in the grade's folder. A grade
+       patch that adds a module file would not be synthesized.
+     - low
+     - None yet, since the grade has no RTL patch. A patch that adds a file must add it
+       to the grade's list too. Left as it is and listed.
+     - Not covered.
+   * - F13
+     - The grade's constraint, settings and sign-off files opened with summary
+       headers, against the team's style.
+     - low
+     - Left as they are. The headers state where each file's values come from, in the
+       style of the release's files of the same kind.
+     - Not covered.

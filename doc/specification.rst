@@ -1838,9 +1838,10 @@ budgets, in ps.
      - about 650
 
 The budgets of the resets (half a period of their clock) and of the scan ports (a fifth)
-follow the grade. In functional mode ``scan_en``, ``scan_in[6:0]`` and
-``scan_out[6:0]`` have 148.0 ps on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]``
-296.0 ps on ``axi_clk``.
+follow the grade. In functional mode ``scan_in[6:0]`` and ``scan_out[6:0]`` have
+148.0 ps on ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]`` 296.0 ps on
+``axi_clk``. ``scan_en`` carries the same budget in the constraints, but case analysis
+holds it in both modes, so no path from it is timed.
 
 Stage budget at 739.8 ps
 ------------------------
@@ -1910,8 +1911,8 @@ Layout and power targets
    * - Design margins, with the 20 ps pin skew in
      - Setup at least +10 ps at SS, hold at least +6 ps at SS and FF, in both modes
    * - Port registers
-     - Within 5% of their clock's period from that clock's mean (37.0 ps on
-       ``core_clk``, 74.0 ps on ``axi_clk``)
+     - Within 16.4, 13.4 and 11.9 ps of their clock's mean at SS, TT and FF, inside
+       sign-off's window of 5% of the period (37.0 ps on ``core_clk``)
    * - Clock tree
      - ``axi_clk`` mean within 30 ps of the ``core_clk`` mean, SRAM clock lead of at
        least 40 ps at the fast corner, clock-pin slew under 60 ps at TT
@@ -1923,10 +1924,17 @@ Layout and power targets
    * - Standard-cell power on the workload at TT
      - At most 28.67 mW at the grade's clock
 
-The outline and pins are checked by a diff of the ``SIZE``, ``PIN`` and ``SYMMETRY``
-statements of ``views/eco1/ludlow_dpd.lef`` and ``views/fast/ludlow_dpd.lef``. Because
-the eco1 abstract lists ``VDD`` and ``VSS`` first, the ``PIN`` statements are compared
-by name and not by their order in the file.
+The chip keeps its pin budget of ±20.6, ±23.6 and ±25.1 ps at SS, TT and FF for either
+grade (*Ludlow-DPD integration notes*, section Balancing the copies). That budget and
+the 20 ps skew between the clock pins were derived from the release's 5% window of
+40.7 ps, so at this period the port registers must lie within 37.0 ps less the budget
+of their mean, the limits in the table, which ``make clocks`` checks at the level.
+
+The outline and pins are checked by ``make fast-dropin``, which compares the ``SIZE``,
+``PIN`` and ``SYMMETRY`` statements of ``views/eco1/ludlow_dpd.lef`` with the grade's
+built abstract (``scripts/lef_dropin.py``). Because the eco1 abstract lists ``VDD`` and
+``VSS`` first, the ``PIN`` statements are compared by name, with their shapes as sets,
+and not by their order in the file.
 
 The two ``clip_result`` registers come from synthesis like the other result registers
 of stage 11 and get slice sites in their columns, which closes review row E1 at this
