@@ -1936,6 +1936,17 @@ built abstract (``scripts/lef_dropin.py``). Because the eco1 abstract lists ``VD
 ``VSS`` first, the ``PIN`` statements are compared by name, with their shapes as sets,
 and not by their order in the file.
 
+The grade keeps release 1.4's macro places to the nanometre (``macro_places`` in
+``flow/grade_fast.tcl``). The floorplan derives them from the region areas of the
+netlist, and the grade's own netlist moved two SRAMs by 1 to 2 nm, which moved an end
+strap of the grid, and so a ``VSS`` pin of the abstract, by one site. The slice columns
+are those of the release, except that the coefficient registers of stage 7 (``carrier_gains``
+and ``peaking_gains``), which only the branch SRAMs feed, are ordered in their columns
+by the registers that they feed and not by the SRAM pins (``slice_fanout_keyed``). At the
+release's placement half of them sat at the SRAMs' end of the channel, 78 um from
+their Booth selects, a wire that the grade's stage 8 cannot afford, while the SRAM
+reads keep over 300 ps of slack.
+
 The two ``clip_result`` registers come from synthesis like the other result registers
 of stage 11 and get slice sites in their columns, which closes review row E1 at this
 level (*Ludlow-DPD design review*, section Review of the metal-only change eco1). The

@@ -215,7 +215,21 @@ foreach inst $registers {
 puts "registers with no stage: [llength $left_out]"
 
 # Order key: the y of the pin that a register drives or comes from, else the mean key of the registers of the
-# stage before it.
+# stage before it. A grade can name SRAMs in slice_fanout_keyed (patterns of instance names): a register that only
+# they feed is keyed by the registers that it feeds, so that it stands by its logic and the SRAM read crosses the
+# channel instead.
+if {![info exists slice_fanout_keyed]} {
+  set slice_fanout_keyed {}
+}
+proc fanout_keyed {name} {
+  global slice_fanout_keyed
+  foreach pattern $slice_fanout_keyed {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set key [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT"} {
@@ -238,13 +252,30 @@ foreach entry [lsort -integer -index 1 $order] {
     if {$kind eq "register" && [dict exists $key $object] && [dict exists $stage $object] && [dict get $stage $object] == $value - 1} {
       set total [expr {$total + [dict get $key $object]}]
       incr count
-    } elseif {$kind ne "register" && $y ne ""} {
+    } elseif {$kind ne "register" && $y ne "" && !($kind eq "macro" && [fanout_keyed $object])} {
       set total [expr {$total + $y}]
       incr count
     }
   }
   if {$count} {
     dict set key $name [expr {$total / $count}]
+  }
+}
+if {[llength $slice_fanout_keyed]} {
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    set name [lindex $entry 0]
+    if {[dict exists $key $name] || ![dict exists $fanout $name]} {
+      continue
+    }
+    set keys {}
+    foreach sink [dict get $fanout $name] {
+      if {[dict exists $key $sink]} {
+        lappend keys [dict get $key $sink]
+      }
+    }
+    if {[llength $keys]} {
+      dict set key $name [expr {[tcl::mathop::+ {*}$keys] / [llength $keys]}]
+    }
   }
 }
 
