@@ -124,7 +124,7 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: synthesis, floorplan, placement, the own floorplan, SLVT and utilization checks, `signoff --early` on the placed database, `signoff run --only lock,design,bench,coverage,mutants`, then the level `ludlow_dpd_eco1`'s lock, design and bench on the patched copies |
+| `make ci` | the test command: synthesis, floorplan, placement, the own floorplan, SLVT and utilization checks, `signoff --early` on the placed database, `signoff run --only lock,design,bench,coverage,mutants`, then the lock, design and bench of the levels `ludlow_dpd_eco1` and `ludlow_dpd_fast` on their patched copies |
 | `make report image` | the flow through repair, with the timing summary and a picture |
 | `make cells` | synthesis at M = 2 and M = 3 |
 | `make model` | the Murphi models (outside CI) |
@@ -136,6 +136,12 @@ Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make eco1` | the level `ludlow_dpd_eco1`: the metal-only change on release 1.3's final database, its GDS, views and pictures in `build/ludlow_dpd_eco1/` |
 | `make eco1-checks` | the own scripts at the level `ludlow_dpd_eco1` |
 | `make eco1-views-commit` | copies the level's LEF and Liberty views into `views/eco1/` |
-| `make signoff` | for both levels, `ludlow_dpd` and `ludlow_dpd_eco1`: every stage to GDS, the views, the own scan shift, reset, SLVT, slice, spare, clock and crossing scripts, and the full `signoff` run |
+| `make fast` | the level `ludlow_dpd_fast` (the speed grade at 1351.68 MHz): every stage from synthesis to GDS and views in `build/ludlow_dpd_fast/`, at six threads |
+| `make fast-place`, `make fast-global-route` | the grade through placement with its timing summary and path classes, or through the tree and global route |
+| `make fast-checks` | the own scripts at the level `ludlow_dpd_fast`, with the router's check and the comparison of its abstract with release 1.4's (`make fast-dropin`) |
+| `make fast-views-commit` | copies the grade's LEF and Liberty views into `views/fast/` |
+| `make paths` | the worst setup path of each class (forward stage, SRAM, engine, register file, crossings, ports) on the scan database, or on the stage that `PATHS_STAGE` names |
+| `make router-drc` | the router's own check over the final database, with the tiles as stored and moved by half a tile; fails on any marker but the tile-edge markers of the allowed types |
+| `make signoff` | for the three levels, `ludlow_dpd`, `ludlow_dpd_eco1` and `ludlow_dpd_fast` (the last beside the first two, its output in `build/ludlow_dpd_fast.signoff.log`): every stage to GDS, the views, the own scripts, and the full `signoff` run; fails if any level fails |
 
 `.ci/run` installs what it needs and runs `make ci`. Build products go to `build/`.
