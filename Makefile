@@ -104,7 +104,10 @@ route: global_route
 
 eco: route
 	@$(RUN) eco "$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/slices.txt flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl \
-	  $(SDC) $(BACKEND)" "$(BUILD)/eco.odb" flow/eco.sh $(THREADS)
+	  $(SDC) $(BACKEND)" "$(BUILD)/eco.odb" env ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) flow/eco.sh $(THREADS)
+
+# the ECO's setup margin, where a level needs its own (flow/eco.tcl)
+ECO_SETUP_MARGIN_PS ?=
 
 # The final views come from the ECO's database; FINAL_FROM=route takes the routed one without the ECO.
 FINAL_FROM ?= eco
@@ -379,7 +382,7 @@ FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL_LIST))
 FAST_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard grades/fast/*.patch))
 FAST_THREADS = 6
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL="$(FAST_RTL)" GRADE=fast THREADS=$(FAST_THREADS) \
-  CROSSING_THREADS=1
+  CROSSING_THREADS=1 ECO_SETUP_MARGIN_PS=16
 FAST_SIGNOFF = signoff run -j $(FAST_THREADS) signoff/$(FAST).toml
 
 .PHONY: fast-src fast-synth fast-place fast-global-route fast fast-dropin fast-checks fast-signoff fast-views-commit release-signoff

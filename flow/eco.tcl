@@ -1,6 +1,11 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/backend.tcl
+# A level's own setup margin for the ECO (make ECO_SETUP_MARGIN_PS): the grade fast's final route took 4.6 ps from the
+# second round's repair in r36, so it repairs with a larger one.
+if {[info exists ::env(ECO_SETUP_MARGIN_PS)] && $::env(ECO_SETUP_MARGIN_PS) ne ""} {
+  set eco_setup_margin_ps $::env(ECO_SETUP_MARGIN_PS)
+}
 set_thread_count $threads
 # Round 2 repairs round 1's routes on their own extraction, since round 1 times its new cells on estimated wires.
 set eco_round $::env(ECO_ROUND)

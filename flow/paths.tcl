@@ -13,7 +13,11 @@ if {$stage_name in {place repair scan}} {
   set corners {WC SS}
   open_corners $build_dir/$stage_name.odb 1
   read_sdc $sdc_dir/func.sdc
-  estimate_parasitics -placement
+  if {[file exists $build_dir/$stage_name.spef]} {
+    read_spef $build_dir/$stage_name.spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # registers of each forward stage, from the slice sites, whose names there keep the escapes of the netlist
@@ -69,7 +73,8 @@ lappend classes \
 
 set out $build_dir/${stage_name}_classes.txt
 set file [open $out w]
-puts $file "worst setup paths by class at SS, stage $stage_name, placement parasitics, [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? {propagated} : {ideal}}] clocks"
+set parasitics [expr {[file exists $build_dir/$stage_name.spef] && $stage_name ni {place repair scan} ? "extracted" : "placement"}]
+puts $file "worst setup paths by class at SS, stage $stage_name, $parasitics parasitics, [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? {propagated} : {ideal}}] clocks"
 puts $file [format "%-32s %9s %9s  %s" class "slack ps" "ends < 0" "worst path"]
 set status 0
 foreach {class selection} $classes {
