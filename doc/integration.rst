@@ -27,6 +27,10 @@ commit 79750e4. A release 1.1 figure given for comparison names r22 or r23. The 
 under Balancing the copies keeps the figures of release 1.0's run r19, whose sign-off
 figures equal r20's. Power, the static drop and every figure of a path through an SRAM
 rest on the typical-only SRAM views and are estimates.
+The speed grade's figures (section Speed grade fast) come from run r37, a build of the
+level ``ludlow_dpd_fast`` in the working copy whose sign-off failed on one overlap and on
+the router's check (*r31 to r38: Release 1.4 from a clean checkout, and the speed grade
+fast*). The grade is not yet released, and its figures are for planning.
 
 Placement
 =========
@@ -877,6 +881,71 @@ The flags are new register bits of ``STATUS`` at offset 0x004 (bits 9 and 10), c
 by a read of ``STATUS``. Software written for release 1.3 reads them as 0 there, and on
 the eco1 revision a driver that does not use them can ignore them. A debugger that reads
 ``STATUS`` clears them too (*Ludlow-DPD interface*, section Clip flags).
+
+Speed grade fast
+================
+
+The level ``ludlow_dpd_fast`` is the same block for a transmitter that runs it at
+1351.68 MHz (``core_clk`` 739.8 ps, ``axi_clk`` 1479.6 ps at half that rate), with
+release 1.4's function (*Ludlow-DPD specification*, section Speed grade fast). It is a
+build of its own from synthesis, in the same outline, with every signal and supply pin
+at the same place and on the same layer, so a chip can place either grade in the same
+slot with the same orientations, keep-outs and grid. ``make fast`` builds it into
+``build/ludlow_dpd_fast/``, and its abstract and Liberty models are committed under
+``views/fast/``. ``make fast-dropin`` compares its abstract with release 1.4's.
+
+.. list-table:: Which files the chip takes for each grade
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Grade
+     - GDS, netlist, SPEF
+     - Abstract and Liberty
+     - Constraints of the views
+   * - 1228.8 MHz (release 1.4)
+     - ``build/ludlow_dpd_eco1/views/``
+     - ``views/eco1/``
+     - ``constraints/views.sdc``
+   * - 1351.68 MHz (``ludlow_dpd_fast``)
+     - ``build/ludlow_dpd_fast/views/``
+     - ``views/fast/``
+     - ``constraints/fast/views.sdc``
+
+.. list-table:: The two grades, release 1.4 from r31 and ``ludlow_dpd_fast`` from r37 (sign-off and ``make clocks``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1228.8 MHz, release 1.4
+     - 1351.68 MHz, ``ludlow_dpd_fast``
+   * - Latency of both outputs
+     - 12 cycles, 9.77 ns
+     - 12 cycles, 8.88 ns
+   * - ``core_clk`` mean insertion at WC, TC and BC
+     - 295.8, 220.9 and 178.3 ps
+     - 285.4, 215.3 and 175.4 ps
+   * - ``axi_clk`` mean insertion at WC, TC and BC
+     - 307.3, 223.8 and 175.4 ps
+     - 291.7, 211.5 and 165.4 ps
+   * - ``core_clk`` earliest and latest register at SS (``min_clock_tree_path`` and ``max_clock_tree_path``, rise)
+     - 170.6 and 343.2 ps
+     - 163.1 and 304.0 ps
+   * - Port registers from the ``core_clk`` mean at WC, TC and BC
+     - 13.5, 9.7 and 7.7 ps
+     - 10.7, 8.9 and 9.6 ps
+   * - Standard-cell power on the workload at TT, and with the SRAMs (estimate)
+     - 24.628 and 62.558 mW
+     - 28.459 and 68.376 mW
+
+The port budgets stay in picoseconds at the faster grade, since the neighbouring
+blocks' delays do not shrink, so the chip keeps its input and output delays and its
+pin budget of ±20.6, ±23.6 and ±25.1 ps at SS, TT and FF (section Balancing the
+copies). The grade holds its ``core_clk`` port registers within the 5% window
+(37.0 ps) less that budget: 16.4, 13.4 and 11.9 ps, which ``make clocks`` checks. The
+20 ps skew between the clock pins and the scan-shift constraints are those of the
+release grade. The chip must clock a copy of this grade at 739.8 ps with the same
+source and edge alignment as the release grade, and its insertion delays differ, so a
+chip that takes this grade balances to this grade's means.
 
 Hand-off views
 ==============

@@ -279,6 +279,86 @@ area without taps and macros.
      - 0 router, 0 deck markers beyond a stock block's
      - 53,368
      - 7,709 um2
+   * - r31
+     - faaea01 from a clean checkout, both released levels
+     - every stage byte for byte r28 and r30, own scripts, full sign-off: SIGNOFF FAIL at both levels on the lock check alone (the lock had gained the grade's limits)
+     - +10.4 ps (``ludlow_dpd_eco1``), +12.4 ps (``ludlow_dpd``)
+     - 0
+     - +17.4 ps SS, +7.3 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,368
+     - 7,709 um2
+   * - r32
+     - grade fast (release 1.4's RTL at 739.8 ps), the release's flow
+     - placement and repair, path classes at the scan stage
+     - -57.6 ps after repair, -72.7 ps with the scan flops
+     - -4,207 ps
+     - not repaired
+     - not routed
+     - not routed
+     - 54,387
+     - 7,864 um2
+   * - r33
+     - grade fast, SLVT from the first repair
+     - through detailed route; the ECO's second round stopped (RSZ-0074)
+     - +4.5 ps at global route
+     - 0
+     - +5.0 ps at global route
+     - 0
+     - 0 router
+     - 54,251 placed
+     - 7,813 um2 placed
+   * - r34
+     - r33 with the ECO's retry without buffering
+     - final database and views
+     - +5.4 ps (own timing)
+     - 0
+     - +13.7 ps SS, +7.6 ps FF (own timing)
+     - 0
+     - abstract off release 1.4's by one VSS strap; one router marker at an SRAM pin
+     - 57,527
+     - not read
+   * - r35
+     - 8576a5c from a clean checkout, both released levels
+     - every stage database byte for byte r31, GDS equal with dates cleared, own scripts, full sign-off: SIGNOFF PASS at both levels
+     - +10.4 ps (``ludlow_dpd_eco1``), +12.4 ps (``ludlow_dpd``)
+     - 0
+     - +17.4 ps SS, +7.3 ps FF (scan shift the same)
+     - 0
+     - 0 router, 0 deck markers beyond a stock block's
+     - 53,368
+     - 7,709 um2
+   * - r36
+     - grade fast, coefficient registers by their loads, release 1.4's macro places
+     - final database
+     - +7.6 ps (own timing)
+     - 0
+     - +12.2 ps SS, +8.0 ps FF (own timing)
+     - 0
+     - not checked
+     - 56,570
+     - not read
+   * - r37
+     - r36 to the route, ECO at 16 ps
+     - final database, views, own scripts, sign-off: SIGNOFF FAIL on one upsized register over a spare (placement, LVS, routing)
+     - +15.8 ps (own timing)
+     - 0
+     - +13.0 ps SS, +7.7 ps FF (own timing)
+     - 0
+     - one short at the overlap; two router markers at an SRAM pin
+     - 56,577
+     - 8,031 um2
+   * - r38
+     - r37 to the route, spares near grown registers free in the ECO's legalization
+     - running when recorded
+     - -
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - -
 
 r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
 clock report with its rules and the slice report beside the other own scripts. Every
@@ -313,3 +393,7 @@ met the dont_touch spares; r27 ran the ECO again with the fix.
 r29 and r30 are recorded in *r29 to r30: The metal-only change eco1, and release 1.4*.
 r29's first mapping missed setup by 173 ps, and its route with the other nets held as
 special wires left corner-spacing violations that only sign-off found.
+
+r31 to r38 are recorded in *r31 to r38: Release 1.4 from a clean checkout, and the
+speed grade fast*. r32 to r38 built the grade in the working copy; r31 and r35 rebuilt
+the released levels from clean checkouts.

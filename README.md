@@ -18,42 +18,52 @@ all under `doc/`. The runs are recorded in `runs/`.
 
 ![Routed layout of r30, release 1.4](runs/r30_eco1_final.png)
 
-## Targets and results of release 1.4
+## Targets and results
 
 The figures below are those of release 1.4, the level `ludlow_dpd_eco1` that the chip
 takes. They come from run r30: a `make signoff` in a clean checkout, which was advanced
 from commit ec509cf to 052a6d5 while it ran and held the sign-off record and views of
 commit f395f47, ended with SIGNOFF PASS at both levels, and the `--release` runs of
 `signoff` on the same build followed ([r29 to r30](runs/r29_r30_eco1.rst)). Where
-release 1.3 (run r28) differs, its figure follows in brackets.
+release 1.3 (run r28) differs, its figure follows in brackets. Run r31, a `make signoff`
+of the landed head faaea01 from one clean checkout, rebuilt both levels byte for byte
+and gave every figure again; its sign-off failed only the lock check, since the lock
+had since gained the speed grade's limits ([r31 to r38](runs/r31_r38_fast.rst)).
 
-| Target | Specification | r30, `ludlow_dpd_eco1` |
-|---|---|---|
-| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +10.4 ps (+12.4 ps) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +17.4 ps SS, +11.5 ps TT, +7.3 ps FF, the same in func and scan shift, with the pin skew in |
-| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +7.9 ps or more (FF) (+8.0 ps), setup +67.0 ps or more (SS, an SRAM path, estimate) (+68.4 ps) |
-| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 13.5 ps (core_clk) and 13.6 ps (axi_clk) of their means (sign-off, SS) (13.7 ps for axi_clk) |
-| Latency, both outputs | <= 17 cycles, equal | 12 and 12 |
-| Forward throughput | 1 sample per cycle | 1.0 |
-| Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 |
-| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 53,368 cells with the spares, none added |
-| SLVT share | <= 25% of cells | 1.93% (1,028 cells) |
-| Starting utilization | 54% on a 2:1 outline | 54.19% (53.8% of cells and macros before the taps) |
-| Die area | <= 29,002 um² (240.840 x 120.420 um) | 29,001.95 um² |
-| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7, grid on M1, M2, M8, M9 |
-| Static IR drop | <= 3% per rail | 0.58% VDD, 0.56% VSS (estimate) |
-| Slice registers | <= 2 um from site after routing | 1.377 um |
-| Clock-pin slew at TT | <= 60 ps | 43.2 ps at the peaking branch's `clip_result` behind its spare buffer (37.9 ps) |
-| axi_clk to core_clk mean | within 30 ps at every corner | +11.5 / +2.9 / -2.9 ps (WC / TC / BC) |
-| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 55.8 to 62.8 ps (estimate) |
-| Standard-cell power on the workload at TT (release 1.2 goal) | at most 26.07 mW, 90% of release 1.1's 28.974 mW | 24.628 mW, 62.558 mW with the SRAMs (24.602 and 62.532 mW, estimate) |
-| Spare cells (release 1.3) | every standard cell within 20 um of a cluster, 1% to 3% of the placed cells | 76 clusters; 1,270 spares left (2.38% of the cells) and 281 ties after the change used 36; farthest cell 18.10 um from a cluster |
-| Metal-only change eco1 (release 1.4) | no cell added, removed, moved or resized; base layers, ports, pins, outline, M6 to M9 and the vias from V5 up unchanged; rerouted nets at most the plan's 84 | [frozen] passes: 0 moved, 0 resized, 4 renamed flops counted once as removed and added; 84 nets rerouted, on M2 to M5 |
-| DRC, LVS, router | no marker beyond a stock block's | 0 |
-| Scan shift, eight chains | every chain flushes | 795, 794, 793 x 5 and 105 flops (793 x 6, 792, 105) |
-| Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist |
-| Liberty views against the flat timing | within 10 ps at SS, TT and FF | within 0.05 ps at every corner |
-| Equivalence with the patched synthesis | proved | `equiv` and `rtl` pass |
+The last column is the speed grade fast, the level `ludlow_dpd_fast` at 1351.68 MHz
+(`axi_clk` at 675.84 MHz), from run r37 in the working copy. It is not yet the build
+of a clean checkout, so release 1.5 is not made. Its specification differs from the
+first column's in the periods (739.8 and 1479.6 ps), the port registers (within 16.4,
+13.4 and 11.9 ps of the mean at SS, TT and FF) and the power goal (28.67 mW), *Ludlow-DPD
+specification*, section Speed grade fast.
+
+| Target | Specification | r30, `ludlow_dpd_eco1` | r37, `ludlow_dpd_fast` at 1351.68 MHz |
+|---|---|---|---|
+| Setup at SS (0.63 V, 100 C), 5% OCV, 3% uncertainty | slack >= 0, design margin 10 ps | +10.4 ps (+12.4 ps) | +15.8 ps at 739.8 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0, design margin 6 ps at SS and FF | +17.4 ps SS, +11.5 ps TT, +7.3 ps FF, the same in func and scan shift, with the pin skew in | +13.0 ps SS, +11.7 ps TT, +6.1 ps FF, the same in func and scan shift, with the pin skew in |
+| Skew between the two clock pins | `axi_clk` up to 20 ps earlier or later than `core_clk`, every corner, both modes | timed as inter-clock uncertainty; crossing paths: hold +7.9 ps or more (FF) (+8.0 ps), setup +67.0 ps or more (SS, an SRAM path, estimate) (+68.4 ps) | timed as inter-clock uncertainty; crossing paths: hold +8.3 ps or more (FF), setup +39.4 ps or more (SS) |
+| Port budgets (tx 285 ps, fb 410 ps, drives 325 ps, AXI 900 ps) | met, port registers within 40.7 ps of the core_clk mean | met; port registers within 13.5 ps (core_clk) and 13.6 ps (axi_clk) of their means (sign-off, SS) (13.7 ps for axi_clk) | met, at the same picoseconds; port registers within 11.8 ps of the core_clk mean (sign-off), 10.7 / 8.9 / 9.6 ps at WC / TC / BC against 16.4 / 13.4 / 11.9 ps |
+| Latency, both outputs | <= 17 cycles, equal | 12 and 12 | 12 and 12 (8.88 ns) |
+| Forward throughput | 1 sample per cycle | 1.0 | 1.0 |
+| Engine cycles per captured sample | <= 2M+3 = 7 | 7.0 | 7.0 |
+| Memory depth M | 2 or 3, nearest 50,000 placed cells | M = 2, 53,368 cells with the spares, none added | M = 2, 56,577 cells with the spares |
+| SLVT share | <= 25% of cells | 1.93% (1,028 cells) | 7.60% (4,300 cells) |
+| Starting utilization | 54% on a 2:1 outline | 54.19% (53.8% of cells and macros before the taps) | 53.8% of cells and macros, in release 1.4's floorplan and macro places |
+| Die area | <= 29,002 um² (240.840 x 120.420 um) | 29,001.95 um² | 29,001.95 um², every pin and supply shape as in release 1.4 (`make fast-dropin`) |
+| Routing layers | signal M1 to M7, power M8 and M9 | signal on M2 to M7, grid on M1, M2, M8, M9 | signal on M2 to M7, grid on M1, M2, M8, M9 |
+| Static IR drop | <= 3% per rail | 0.58% VDD, 0.56% VSS (estimate) | 0.69% VDD, 0.68% VSS (estimate) |
+| Slice registers | <= 2 um from site after routing | 1.377 um | 1.782 um, the two `clip_result` registers among the 3,276 |
+| Clock-pin slew at TT | <= 60 ps | 43.2 ps at the peaking branch's `clip_result` behind its spare buffer (37.9 ps) | 36.5 ps |
+| axi_clk to core_clk mean | within 30 ps at every corner | +11.5 / +2.9 / -2.9 ps (WC / TC / BC) | +6.2 / -3.8 / -9.9 ps |
+| SRAM clock lead at the fast corner | >= 40 ps ahead of the core_clk mean | 55.8 to 62.8 ps (estimate) | 52.0 to 58.6 ps (estimate) |
+| Standard-cell power on the workload at TT (release 1.2 goal) | at most 26.07 mW, 90% of release 1.1's 28.974 mW | 24.628 mW, 62.558 mW with the SRAMs (24.602 and 62.532 mW, estimate) | 28.459 mW against the grade's 28.67 mW, 68.376 mW with the SRAMs (estimate) |
+| Spare cells (release 1.3) | every standard cell within 20 um of a cluster, 1% to 3% of the placed cells | 76 clusters; 1,270 spares left (2.38% of the cells) and 281 ties after the change used 36; farthest cell 18.10 um from a cluster | 76 clusters; farthest cell 18.10 um from a cluster; rules met |
+| Metal-only change eco1 (release 1.4) | no cell added, removed, moved or resized; base layers, ports, pins, outline, M6 to M9 and the vias from V5 up unchanged; rerouted nets at most the plan's 84 | [frozen] passes: 0 moved, 0 resized, 4 renamed flops counted once as removed and added; 84 nets rerouted, on M2 to M5 | not applicable: the clip flags are RTL |
+| DRC, LVS, router | no marker beyond a stock block's | 0 | deck 0; LVS and routing: one short where the ECO upsized a slice register over a spare (fixed in the ECO for r38); router's check: two markers at an SRAM read pin |
+| Scan shift, eight chains | every chain flushes | 795, 794, 793 x 5 and 105 flops (793 x 6, 792, 105) | 794 x 3, 793 x 4 and 105 |
+| Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist | passes on the synthesized and the final netlist |
+| Liberty views against the flat timing | within 10 ps at SS, TT and FF | within 0.05 ps at every corner | within 0.05 ps at every corner |
+| Equivalence with the patched synthesis | proved | `equiv` and `rtl` pass | `equiv` and `rtl` pass |
 
 The block is flat, so `signoff` times it as one netlist and its timing is already the
 flat timing of the block.
@@ -73,10 +83,25 @@ what changed and what it left open.
 | 1.1 | `ludlow_dpd` | 564bc10 | [r23](runs/r21_r23_pin_skew.rst) | a skew of up to 20 ps between the two clock pins in both modes, with hold buffers on the crossing paths and a symmetric abstract |
 | 1.2 | `ludlow_dpd` | b38cbb4 | [r25](runs/r24_r25_power.rst) | clock power, with the standard cells from 28.974 to 24.503 mW on the workload, and an ECO that routes at its first attempt |
 | 1.3 | `ludlow_dpd` | fa6bdc9 | [r28](runs/r26_r28_spares.rst) | 76 clusters of spare cells for metal-only changes, and ECO buffers on the loads that slew repair leaves over the limit |
-| 1.4 | `ludlow_dpd_eco1` | f395f47 | [r30](runs/r29_r30_eco1.rst) | first metal-only change on release 1.3: STATUS bits CARRIER_CLIP and PEAKING_CLIP (sticky, cleared by a STATUS read), made from spare cells and new metal on M2 to M5 |
+| 1.4 | `ludlow_dpd_eco1` | f395f47 | [r30](runs/r29_r30_eco1.rst), rebuilt byte for byte by [r31](runs/r31_r38_fast.rst) from faaea01 | first metal-only change on release 1.3: STATUS bits CARRIER_CLIP and PEAKING_CLIP (sticky, cleared by a STATUS read), made from spare cells and new metal on M2 to M5 |
 
 ## Open items
 
+- Release 1.5, the speed grade fast, is not made. The grade has been built and signed
+  off only in the working copy (run r37). A clean-checkout `make signoff` of the
+  landed commit that builds all three levels, `--release` at all three and the records
+  renewed with `--record` remain to be run; r35 rebuilt the two released levels from a
+  clean checkout of commit 8576a5c, byte for byte r31's, before the grade's last two
+  settings and its ECO margin were added.
+- The grade's sign-off in r37 failed on one overlap, where the ECO upsized a slice
+  register over a locked spare (placement, LVS and routing each report it); the ECO now
+  lets such a spare give way (r38). It also failed on the router's own check: two markers
+  on M4 at the read pin `shape_rdata[13]` of the shaping SRAM, a spacing to the macro's
+  `VSS` and a short with the macro, which the deck and LVS cannot see, since the SRAMs
+  are black boxes of their LEF pins there. Their cause is not found, and the fault
+  `near_wires` cannot be judged while the clean database fails. The level has no
+  `--record` row yet. The grade's ECO margin of 16 ps is set in the Makefile's
+  `FAST_MAKE` and not in `flow/grade_fast.tcl`, whose every change rebuilds all stages.
 - Review rows I1 and I2 (the reset windows at the slave) remain listed misses against
   the requirement that no port accepts a transfer while the logic behind it is in reset.
 - Mutant 96 (the engine's `delta_issue` stuck at 1) survives, because it changes only
@@ -90,7 +115,9 @@ what changed and what it left open.
   (about 4.8 um west of the carrier's column, and 45 um south of the end of the peaking
   one), since no cell may move. The rule that every forward-path register stands in a
   column is missed for these two at the level `ludlow_dpd_eco1` (review row E1); the
-  slice report covers the 3,274 scripted registers, which stay within 2 um.
+  slice report covers the 3,274 scripted registers, which stay within 2 um. The grade
+  `ludlow_dpd_fast`, built from synthesis, places them in their column, and its slice
+  report holds them among its 3,276 scripted registers.
 - The latest `core_clk` insertion in the release 1.4 views is that of the two
   late-clocked `clip_result` registers (366.4 ps at SS against 323.8 ps in release 1.3);
   the mean that the port budgets count from is unchanged.
