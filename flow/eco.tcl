@@ -331,7 +331,6 @@ report_worst_slack -min -digits 1
 # overlapped 24 upsized registers in r12.
 set file [open $build_dir/slices.txt]
 set grown {}
-set grown_boxes {}
 foreach line [split [read $file] \n] {
   set fields [regexp -all -inline {\S+} $line]
   if {[llength $fields] != 6 || ![string is integer [lindex $fields 0]]} {
@@ -344,7 +343,6 @@ foreach line [split [read $file] \n] {
     set room [ord::microns_to_dbu 3.0]
     lappend grown [list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] [expr {[$box xMax] + $room}] \
       [expr {[$box yMax] + $room}]]
-    lappend grown_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 close $file
@@ -359,22 +357,8 @@ proc near_grown {inst} {
   }
   return 0
 }
-# A spare that a grown register overlaps gives way: legalization holds the register at its site, and with the spare
-# locked an upsized register overlapped a spare in r37.
-proc under_grown {inst} {
-  global grown_boxes
-  set box [$inst getBBox]
-  foreach area $grown_boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
 set locked {}
 set changed {}
-set freed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
@@ -384,10 +368,6 @@ foreach inst [$block getInsts] {
       lappend locked $inst
     }
   } else {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [string match spare_* $name] && [under_grown $inst]} {
-      $inst setPlacementStatus PLACED
-      lappend freed $inst
-    }
     lappend changed $inst
   }
 }
@@ -395,10 +375,6 @@ legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst $freed {
-  $inst setPlacementStatus LOCKED
-}
-puts "eco: round $eco_round, [llength $freed] spares under grown registers free to move"
 puts "eco: round $eco_round, [llength $changed] cells added or resized"
 
 # wires of every net on a new or resized cell, and of every clock net that the balance rewired
