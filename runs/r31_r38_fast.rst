@@ -22,9 +22,8 @@ and the constraints of ``constraints/fast/``, at six threads.
 - r37: r36's databases up to the route, with the ECO repairing to 16 ps (commit
   1e42273), then the views, the level's own scripts and its sign-off, in the working
   copy.
-- r38: r37's databases up to the route, with a spare under a grown slice register free
-  to move in the ECO's legalization, then the views, the own scripts and sign-off, in
-  the working copy.
+- r38: r37's databases up to the route, with a spare under a slice register that the
+  ECO grows free to move in the ECO's legalization; stopped after the ECO's second round.
 
 r31: release 1.4 from a clean checkout
 --------------------------------------
@@ -419,18 +418,21 @@ worst slack in ps at each step, from ``build/ludlow_dpd_fast/*_classes.txt``.
 The RTL was not changed, so no path report asks for a grade patch, and ``grades/fast/``
 holds only the design file.
 
-- r37's sign-off failed on one overlap: the ECO upsized the scripted register
-  ``u_forward.u_splitter.g_drive[0].g_part[1].stage4_digits_a[7]`` to ``SDFHx4`` beside
-  the locked spare ``spare_g0200_oai21x1_0``, and its legalization holds scripted
-  registers at their sites, so neither moved (``placement``: overlap; ``lvs`` and
-  ``routing``: a short between the register's net ``_28914_`` and the spare). Every
+- r37's sign-off failed on one overlap: the slice register
+  ``u_forward.u_splitter.g_drive[0].g_part[1].stage4_digits_a[7]`` stands over the locked
+  spare ``spare_g0200_oai21x1_0`` (``placement``: overlap; ``lvs`` and ``routing``: a
+  short between the register's net ``_28914_`` and the spare). Every
   other check passed. The router's check also found two markers outside its tile-edge
   classes, a Metal Spacing against ``VSS`` and a Short with the macro on M4 at the read
   pin ``shape_rdata[13]`` of ``u_shaping``, which sign-off's deck and LVS do not see,
   since the SRAMs are black boxes of their LEF pins there.
-- r38, a locked spare that a grown slice register overlaps is free to move in the
-  ECO's legalization, and its nets are routed again with the changed cells'. r38 was still running when this
-  record was written.
+- r38 let a locked spare under a slice register that the ECO grows move in the ECO's
+  legalization. Both rounds found none, and r37's databases showed why: the register was
+  ``SDFHx1`` after the tree and ``SDFHx4`` at its site after the global-route stage's
+  repair, whose legalization holds slice registers at their sites and leaves the locked
+  spares where they are. r38 was stopped and the change reverted. The fix belongs in
+  the shared legalization (``legalize`` in ``flow/backend.tcl``), which every stage from
+  the tree on uses, so its run rebuilds the grade from the tree; it was not made.
 
 Figures of the grade
 --------------------
@@ -563,7 +565,8 @@ What failed or was not checked
   built and signed off the three levels, no ``--release`` ran at the grade, and no
   ``--record`` row of the grade exists. The grade's builds r32 to r38 ran in the working
   copy, from committed files.
-- r37's sign-off failed on the overlap above (placement, LVS, routing), on the fault
+- r37's sign-off failed on the overlap above (placement, LVS, routing; its fix in the
+  shared legalization is not made), on the fault
   ``near_wires``, whose command fails without the fault since the router's check fails
   on the clean database, and on the missing record row. Its goals passed: setup
   +15.8 ps, hold +6.1 ps, power 28.459 mW.
@@ -575,9 +578,8 @@ What failed or was not checked
   grade's settings file, so that a change of it does not rebuild every stage.
 - The released levels were last rebuilt to the end in r35, at commit 8576a5c. The later
   changes of shared scripts are unset for them or checked in part: the floorplan and
-  slices of the base level rebuilt byte for byte; the ECO's changes (a margin from make,
-  spares under grown registers) take effect only where a margin is given or a grown
-  register overlaps a spare, which r35's ECO did not have (its placement check passed).
+  slices of the base level rebuilt byte for byte, and the ECO's margin from make is
+  empty for them, so the back end's 12 ps stands.
 - Power, drop, the SRAM lead and every SRAM path of the grade are estimates on the
   typical-only SRAM views. The engine's and register file's paths to the SRAMs are the
   grade's tightest after the multipliers (SRAM write +16.8 ps in r37, through a register

@@ -341,7 +341,7 @@ area without taps and macros.
      - not read
    * - r37
      - r36 to the route, ECO at 16 ps
-     - final database, views, own scripts, sign-off: SIGNOFF FAIL on one upsized register over a spare (placement, LVS, routing)
+     - final database, views, own scripts, sign-off: SIGNOFF FAIL on one slice register over a spare (placement, LVS, routing), the router's check, its fault and the missing record row
      - +15.8 ps (own timing)
      - 0
      - +13.0 ps SS, +7.7 ps FF (own timing)
@@ -350,15 +350,15 @@ area without taps and macros.
      - 56,577
      - 8,031 um2
    * - r38
-     - r37 to the route, spares near grown registers free in the ECO's legalization
-     - running when recorded
-     - -
+     - r37 to the route, spares under registers that the ECO grows free in its legalization
+     - ECO's two rounds, which found no such spare; stopped, the change reverted
+     - +16.2 ps (the ECO's own, before its last route)
      - 0
-     - -
+     - +8.0 ps (the ECO's own)
      - 0
-     - -
-     - -
-     - -
+     - not routed to the end
+     - not read
+     - not read
 
 r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
 clock report with its rules and the slice report beside the other own scripts. Every

@@ -59,7 +59,7 @@ specification*, section Speed grade fast.
 | Standard-cell power on the workload at TT (release 1.2 goal) | at most 26.07 mW, 90% of release 1.1's 28.974 mW | 24.628 mW, 62.558 mW with the SRAMs (24.602 and 62.532 mW, estimate) | 28.459 mW against the grade's 28.67 mW, 68.376 mW with the SRAMs (estimate) |
 | Spare cells (release 1.3) | every standard cell within 20 um of a cluster, 1% to 3% of the placed cells | 76 clusters; 1,270 spares left (2.38% of the cells) and 281 ties after the change used 36; farthest cell 18.10 um from a cluster | 76 clusters; farthest cell 18.10 um from a cluster; rules met |
 | Metal-only change eco1 (release 1.4) | no cell added, removed, moved or resized; base layers, ports, pins, outline, M6 to M9 and the vias from V5 up unchanged; rerouted nets at most the plan's 84 | [frozen] passes: 0 moved, 0 resized, 4 renamed flops counted once as removed and added; 84 nets rerouted, on M2 to M5 | not applicable: the clip flags are RTL |
-| DRC, LVS, router | no marker beyond a stock block's | 0 | deck 0; LVS and routing: one short where the ECO upsized a slice register over a spare (fixed in the ECO for r38); router's check: two markers at an SRAM read pin |
+| DRC, LVS, router | no marker beyond a stock block's | 0 | deck 0; LVS and routing: one short where the global-route repair upsized a slice register over a spare (not fixed); router's check: two markers at an SRAM read pin |
 | Scan shift, eight chains | every chain flushes | 795, 794, 793 x 5 and 105 flops (793 x 6, 792, 105) | 794 x 3, 793 x 4 and 105 |
 | Four-state reset simulation | no unknown control output | passes on the synthesized and the final netlist | passes on the synthesized and the final netlist |
 | Liberty views against the flat timing | within 10 ps at SS, TT and FF | within 0.05 ps at every corner | within 0.05 ps at every corner |
@@ -93,9 +93,11 @@ what changed and what it left open.
   renewed with `--record` remain to be run; r35 rebuilt the two released levels from a
   clean checkout of commit 8576a5c, byte for byte r31's, before the grade's last two
   settings and its ECO margin were added.
-- The grade's sign-off in r37 failed on one overlap, where the ECO upsized a slice
-  register over a locked spare (placement, LVS and routing each report it); the ECO now
-  lets such a spare give way (r38). It also failed on the router's own check: two markers
+- The grade's sign-off in r37 failed on one overlap: the global-route stage's repair
+  upsized a slice register to `SDFHx4` at its site over a locked spare, and the flow's
+  legalization holds both (placement, LVS and routing each report it). The shared
+  legalization must let one of them give way; that change rebuilds every stage from the
+  tree and was not made in this run. It also failed on the router's own check: two markers
   on M4 at the read pin `shape_rdata[13]` of the shaping SRAM, a spacing to the macro's
   `VSS` and a short with the macro, which the deck and LVS cannot see, since the SRAMs
   are black boxes of their LEF pins there. Their cause is not found, and the fault
