@@ -257,14 +257,18 @@ signoff:
 	echo "signoff: $(FAST), from build/$(FAST).signoff.log"; cat build/$(FAST).signoff.log; \
 	exit $$status
 
-release-signoff: layout views eco1
+# SIGNOFF_FLAGS=--release holds every level's sign-off to the release bars in the same run
+SIGNOFF_FLAGS ?=
+
+# own checks at each level
+LEVEL_CHECKS = clocks crossings slices-final spares scan-shift reset-x slvt-final views-check router-drc dropin
+
+release-signoff: layout views bench-src
 	@status=0; \
-	for check in clocks crossings slices-final spares scan-shift reset-x slvt-final views-check; do \
+	for check in $(LEVEL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	signoff run -j $(THREADS) signoff/$(ECO1).toml --out build/signoff/$(ECO1) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	exit $$status
 
 # own checks of the placed design against the targets
@@ -282,9 +286,8 @@ early: place
 
 ci-flow: checks early
 
-ci: ci-flow eco1-src fast-src
+ci: ci-flow bench-src fast-src
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/$(DESIGN).ci
-	signoff run -j $(THREADS) signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/$(DESIGN)_eco1.ci
 	signoff run -j $(THREADS) signoff/$(DESIGN)_fast.toml --only lock,design,bench --out build/signoff/$(DESIGN)_fast.ci
 
 # cell counts of the first synthesis at both memory depths
@@ -299,17 +302,8 @@ clean:
 -include model/model.mk
 
 # ---------------------------------------------------------------------------------------------------------------
-# Level ludlow_dpd_eco1: the first metal-only change on release 1.3 (specification, section Metal-only change eco1).
-# Release 1.3's sources stay as they are; the change's RTL and bench are patches in eco/eco1/, applied to copies.
-ECO1 = $(DESIGN)_eco1
-ECO1_BUILD = build/$(ECO1)
-ECO1_SRC = $(ECO1_BUILD)/src
-ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL_LIST))
-ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/tb.patch
-
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) RTL="$(ECO1_RTL)" FINAL_FROM=metal
-
-.PHONY: eco1-src eco1-synth metal eco1 eco1-checks eco1-views-commit image-metal
+# The bench is the locked tb/ with the project's patches in tests/bench/, applied to copies in a build folder's src/.
+BENCH_PATCHES = tests/bench/clip.patch tests/bench/reset_scan.patch
 
 # Copies of rtl/ and tb/ with a list of patches, in a build folder's src/; rewritten only when their content differs.
 # $(call patched_sources,TARGET,BUILD,PATCHES)
@@ -324,62 +318,26 @@ define patched_sources
 	else rm -rf $(2)/src && mv $(2)/src.new $(2)/src && echo "$(1): patched copies in $(2)/src"; fi
 endef
 
-# copies of rtl/ and tb/ with the change's patches
-eco1-src:
-	$(call patched_sources,eco1-src,$(ECO1_BUILD),$(ECO1_PATCHES))
+.PHONY: bench-src dropin
 
-# the patched RTL through the unchanged synthesis script: the level's files.synth
-eco1-synth: eco1-src
-	@$(ECO1_MAKE) synth
+# copies of rtl/ and tb/ with the bench's patches, which design.json names
+bench-src:
+	$(call patched_sources,bench-src,build/$(DESIGN),$(BENCH_PATCHES))
 
-# The change on release 1.3's final database, which make rebuilds first: spares only, new metal on M2 to M5, every
-# other net's wires kept (eco/eco1/metal.sh). Called with BUILD set to the level's folder, as ECO1_MAKE does.
-METAL_INPUTS = build/$(DESIGN)/final.odb build/$(DESIGN)/scan_chains.txt build/$(DESIGN)/slices.txt eco/eco1/metal.sh \
-  eco/eco1/eco.tcl eco/eco1/route.tcl eco/eco1/defnets.py eco/eco1/assemble.tcl eco/eco1/drc.tcl eco/eco1/unroute.tcl \
-  eco/eco1/chains.tcl \
-  eco/eco1/settings.tcl $(BACKEND)
-metal:
-	@$(MAKE) --no-print-directory BUILD=build/$(DESIGN) RTL="$(RTL_LIST)" FINAL_FROM=eco final
-	@$(RUN) metal "$(METAL_INPUTS)" "$(BUILD)/metal.odb $(BUILD)/metal_routed.txt $(BUILD)/scan_chains.txt $(BUILD)/slices.txt" \
-	  eco/eco1/metal.sh $(THREADS)
-
-# the level's layout, pictures and views
-eco1: eco1-synth
-	@$(ECO1_MAKE) layout views image-metal
-
-image-metal: final
-	@$(RUN) image-metal "$(BUILD)/final.odb $(BUILD)/metal_routed.txt $(BUILD)/used_spares.txt eco/eco1/image.tcl" \
-	  "$(BUILD)/final_metal.png" env DATABASE=$(BUILD)/final.odb $(OPENROAD) eco/eco1/image.tcl
-
-# the own checks at the level
-ECO1_CHECKS = clocks crossings slices-final spares scan-shift reset-x slvt-final views-check
-eco1-checks: eco1
-	@status=0; \
-	for check in $(ECO1_CHECKS); do \
-	  $(ECO1_MAKE) $$check || { echo "signoff: $(ECO1) $$check failed"; status=1; }; \
-	done; \
-	exit $$status
-
-eco1-views-commit: eco1
-	@mkdir -p views/eco1
-	@for file in $(ECO1_BUILD)/views/$(DESIGN).lef $(ECO1_BUILD)/views/$(DESIGN)_SS.lib $(ECO1_BUILD)/views/$(DESIGN)_TT.lib \
-	  $(ECO1_BUILD)/views/$(DESIGN)_FF.lib; do \
-	  head -1 $$file | grep -q 'generated by flow/views.tcl' || \
-	    { echo "eco1-views-commit: $$file lacks the generator line"; exit 1; }; \
-	  cp $$file views/eco1/ || exit 1; \
-	done
-	@ls -l views/eco1
+# the abstract against release 1.4's: same size, symmetry and pins, so that the chip takes the block in the same slot
+dropin: views
+	python3 scripts/lef_dropin.py views/eco1/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
 
 # ---------------------------------------------------------------------------------------------------------------
 # Level ludlow_dpd_fast: the speed grade fast at 1351.68 MHz (specification, section Speed grade fast), a new build
-# from synthesis of release 1.4's RTL (rtl/ with eco/eco1/rtl.patch, and the grade's own patches in grades/fast/) in
-# the release's outline and pins. Its bench is the locked tb/ with eco/eco1/tb.patch; the grade's design file sets
-# only +period_ns. It builds at a thread count of its own (flow/grade_fast.tcl), beside the release's levels.
+# from synthesis of the release's RTL (with the grade's own patches in grades/fast/, where there are any) in the
+# release's outline and pins. Its bench is the release's; the grade's design file sets only +period_ns. It builds at a
+# thread count of its own (flow/grade_fast.tcl), beside the release's level.
 FAST = $(DESIGN)_fast
 FAST_BUILD = build/$(FAST)
 FAST_SRC = $(FAST_BUILD)/src
 FAST_RTL = $(addprefix $(FAST_SRC)/,$(RTL_LIST))
-FAST_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard grades/fast/*.patch))
+FAST_PATCHES = $(BENCH_PATCHES) $(sort $(wildcard grades/fast/*.patch))
 FAST_THREADS = 6
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) RTL="$(FAST_RTL)" GRADE=fast THREADS=$(FAST_THREADS) \
   CROSSING_THREADS=1 ECO_SETUP_MARGIN_PS=16
@@ -405,14 +363,14 @@ fast-global-route: fast-src
 fast: fast-src
 	@$(FAST_MAKE) layout views
 
-# the grade's abstract against release 1.4's: same size, symmetry and pins
+# the grade's abstract against release 1.4's
 fast-dropin: fast
 	python3 scripts/lef_dropin.py views/eco1/$(DESIGN).lef $(FAST_BUILD)/views/$(DESIGN).lef
 
 # the own checks at the level
 fast-checks: fast
 	@status=0; \
-	for check in $(ECO1_CHECKS) router-drc; do \
+	for check in $(filter-out dropin,$(LEVEL_CHECKS)); do \
 	  $(FAST_MAKE) $$check || { echo "signoff: $(FAST) $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory fast-dropin || status=1; \
@@ -422,7 +380,7 @@ fast-checks: fast
 fast-signoff: fast
 	@status=0; \
 	$(MAKE) --no-print-directory fast-checks || status=1; \
-	$(FAST_SIGNOFF) --out build/signoff/$(FAST) || status=1; \
+	$(FAST_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(FAST) || status=1; \
 	exit $$status
 
 fast-views-commit: fast

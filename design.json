@@ -55,10 +55,10 @@
   "bench": {
     "top": "ludlow_dpd_tb",
     "files": [
-      "tb/ludlow_dpd_model.sv",
-      "tb/ludlow_dpd_ports.sv",
-      "tb/ludlow_dpd_bench.sv",
-      "tb/ludlow_dpd_tb.sv"
+      "build/ludlow_dpd/src/tb/ludlow_dpd_model.sv",
+      "build/ludlow_dpd/src/tb/ludlow_dpd_ports.sv",
+      "build/ludlow_dpd/src/tb/ludlow_dpd_bench.sv",
+      "build/ludlow_dpd/src/tb/ludlow_dpd_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -73,11 +73,12 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=resets",
-      "+test=resets +seed=5"
+      "+test=resets +seed=5",
+            "+test=clip"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/ludlow_dpd_model.sv",
+  "model": "build/ludlow_dpd/src/tb/ludlow_dpd_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128"

@@ -383,11 +383,12 @@ term, the flag's next state and the read bit.
        lies on its column's x about 45 um south of the column's end. The slice report
        of the level lists the 3,274 scripted registers of release 1.3 only.
      - medium
-     - None in metal, since no cell may move. The rule that every forward-path
-       register stands in a column is missed for these two registers at this level,
-       and the README lists it. The 2 um bound of the scripted registers holds.
+     - None in metal, since no cell may move, so the rule that every forward-path
+       register stands in a column is missed for these two registers at release 1.4.
+       The 2 um bound of the scripted registers holds. Release 1.5 builds both as
+       scripted slice registers (row N3).
      - ``make slices-final`` at the level (scripted registers); the distances in the
-       mapping table.
+       mapping table. For release 1.5, row N3.
    * - E2
      - The plan named the peaking branch's Q tap only as the buffered select
        ``net5353``, which reads as a copy of ``_22716_``, and gave no active level for
@@ -539,3 +540,55 @@ The review's serious findings are rated high and its minor ones low.
      - Left as they are. The headers state where each file's values come from, in the
        style of the release's files of the same kind.
      - Not covered.
+
+Weaknesses fixed in release 1.5
+===============================
+
+These weaknesses of release 1.4 are fixed in release 1.5, and each fix has a test or a
+run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - An AXI reset, with e the first AXI edge that samples ``axi_rst_n`` low and r the
+       first that samples it high again. The response registers clear only with the
+       slave's own reset, from AXI edge e+2. A response that falls due at edge e or
+       e+1 is shown, and one already shown stays, in the first two cycles of the
+       reset. At the minimum length of two AXI cycles that response still stands after
+       ``axi_rst_n`` is high again, although a slave must drive BVALID and RVALID low
+       during reset (*AMBA AXI and ACE Protocol Specification*, section A3.1.2 Reset).
+     - medium
+     - BVALID, BRESP, RVALID and RRESP are cleared at every AXI edge at which the
+       ``axi_rst_n`` port or either flop of the AXI reset tree is low, so BVALID and
+       RVALID are low after AXI edge e up to AXI edge r+2 (*Ludlow-DPD
+       specification*, section Resets). RDATA still clears from AXI edge e+2.
+     - Testbench run ``+test=reset_responses``.
+   * - N2
+     - A scan shift started 300 to 400 core cycles into an update with ``PASS_LEN``
+       = 20 stops the simulation on ``write_address_of_read`` at M = 2 and on
+       ``bin_shift_after_reads`` at M = 3. Scan shift opens every clock gate, and the
+       schedule's rules that the engine's assertions check do not apply to shifted
+       data.
+     - low
+     - The assertions of ``dpd_engine`` and ``dpd_engine_schedule`` are disabled
+       while the core reset is asserted or ``scan_en`` = 1. After a shift the flops
+       hold shifted data until the functional reset, as after power-up (*Ludlow-DPD
+       specification*, section Test).
+     - Testbench run ``+test=scan_pass``.
+   * - N3
+     - Row E1. At release 1.4 the two ``clip_result`` registers stand in spare
+       clusters off their slice columns, about 4.8 um west of the carrier's column
+       and 45 um south of the end of the peaking one, outside the slice report.
+     - medium
+     - Release 1.5 builds them from synthesis as scripted slice registers in their
+       stage-11 columns, so the slice report covers them among 3,276 scripted
+       registers held to the 2 um bound (*Ludlow-DPD specification*, section Slice
+       placement).
+     - The slice report of release 1.5's run r39.

@@ -12,25 +12,32 @@ between the two drives at the combiner comes from the paths outside the block. T
 design is given in *Ludlow-DPD specification* and the behaviour at the ports in
 *Ludlow-DPD interface*.
 
-Release 1.4 is the level ``ludlow_dpd_eco1`` of run r30 (section Release 1.4: the
-metal-only change eco1), which keeps every cell, pin and figure of release 1.3 but those
-that section names. Every other measured figure in these notes comes from run r27, the
-build whose ``--record`` run renewed the sign-off record and ended with SIGNOFF PASS. Run r27 took the flow of commit
-f1d0082 to run r26's databases and ran the ECO stage again. Each table names the file it
-was taken from (``signoff/record`` is the folder of that ``--record`` run). Release 1.3 is
-the build of run r28, a clean-checkout ``make signoff`` of commit fa6bdc9, whose databases
-are byte for byte r27's. Release 1.2 is the build of run r25, a clean-checkout ``make signoff`` of commit
-b38cbb4, whose databases are byte for byte r24's. Release 1.1 is the build of run r23, a
-clean-checkout ``make signoff`` of commit 564bc10, whose databases are byte for byte
-r22's, and release 1.0 is the build of run r20, a clean-checkout ``make signoff`` of
-commit 79750e4. A release 1.1 figure given for comparison names r22 or r23. The pin budget
-under Balancing the copies keeps the figures of release 1.0's run r19, whose sign-off
-figures equal r20's. Power, the static drop and every figure of a path through an SRAM
-rest on the typical-only SRAM views and are estimates.
-The speed grade's figures (section Speed grade fast) come from run r37, a build of the
-level ``ludlow_dpd_fast`` in the working copy whose sign-off failed on one overlap and on
-the router's check (*r31 to r38: Release 1.4 from a clean checkout, and the speed grade
-fast*). The grade is not yet released, and its figures are for planning.
+The chip takes release 1.5, a new layout of the level ``ludlow_dpd`` in the outline,
+pins and macro places of releases 1.3 and 1.4 (section Release 1.5). Release 1.4, the
+level ``ludlow_dpd_eco1`` of run r30, remains as documented for a chip that already
+holds it (section Release 1.4: the metal-only change eco1).
+
+Release 1.5 keeps release 1.3's outline, pins and supply straps, which ``make dropin``
+holds to release 1.4's abstract, so the figures of these notes for them hold for it. Its
+timing, clock, scan chain and power figures are those of its own run, which its run
+record and the README give. Every measured figure here that names no other run comes
+from run r27, the build whose ``--record`` run renewed the sign-off record and ended
+with SIGNOFF PASS. Run r27 took the flow of commit f1d0082 to run r26's databases and
+ran the ECO stage again. Each table names the file it was taken from
+(``signoff/record`` is the folder of that ``--record`` run). Release 1.3 is the build of
+run r28, a clean-checkout ``make signoff`` of commit fa6bdc9, whose databases are byte
+for byte r27's. Release 1.2 is the build of run r25, a clean-checkout ``make signoff``
+of commit b38cbb4, whose databases are byte for byte r24's. Release 1.1 is the build of
+run r23, a clean-checkout ``make signoff`` of commit 564bc10, whose databases are byte
+for byte r22's, and release 1.0 is the build of run r20, a clean-checkout
+``make signoff`` of commit 79750e4. A release 1.1 figure given for comparison names r22
+or r23. The pin budget under Balancing the copies keeps the figures of release 1.0's run
+r19, whose sign-off figures equal r20's. Power, the static drop and every figure of a
+path through an SRAM rest on the typical-only SRAM views and are estimates. The speed
+grade's figures (section Speed grade fast) come from run r37, a build of the level
+``ludlow_dpd_fast`` in the working copy whose sign-off failed on one overlap and on the
+router's check (*r31 to r38: Release 1.4 from a clean checkout, and the speed grade
+fast*). The grade is not released, and its figures are for planning.
 
 Placement
 =========
@@ -494,8 +501,8 @@ own clock.
      - SRAM contents, the slave's state
    * - ``axi_rst_n``
      - 2 ``axi_clk`` cycles
-     - The slave state, with any response not yet given. A command that the core has
-       already taken completes with all its effects and no response.
+     - The slave state and every response, shown or not yet given. A command that the
+       core has already taken completes with all its effects and no response.
      - Every register, and the forward path keeps running
    * - Both
      - Both of the above
@@ -546,9 +553,11 @@ window is zero core cycles long. The last handshake can complete at AXI edge a, 
 the core's reset falls, while every core flop still samples it high. That transfer
 reaches a core in reset and is answered SLVERR with RDATA 0, so every accepted transfer
 gets exactly one response. A transfer caught by an AXI reset is abandoned with no
-response, as AXI expects of a reset. As AXI requires, the master drops every VALID while
-``axi_rst_n`` is low, and a VALID held high through the reset gets no READY before AXI
-edge r + 2.
+response, as AXI expects of a reset. BVALID and RVALID are low after AXI edge e up to
+AXI edge r + 2, so a response shown when the reset arrives is withdrawn at edge e and
+none stands on the bus once ``axi_rst_n`` is high again. As AXI requires, the master
+drops every VALID while ``axi_rst_n`` is low, and a VALID held high through the reset
+gets no READY before AXI edge r + 2.
 
 The slave raises no READY until both resets have ended, so an access may be offered in
 the first cycle after the later one and waits until READY rises. The outcome of a reset
@@ -714,7 +723,7 @@ to east, and chain 7 holds the ``axi_clk`` flops alone: the AXI slave, its reset
 the second flop of the core reset. No chain crosses between the clock trees.
 ``scan_en`` = 1 selects scan shift and opens every clock gate. It must be held at 0 in
 functional mode, where the constraints hold it by case analysis and hold is repaired
-with it at 0.
+with it at 0. Scan shift can write the SRAMs, so the tables are loaded again after it.
 
 The ASAP7 scan flop (``SDFH``) has only the inverted output QN, so a bit is inverted once
 for every flop it passes. Each chain ends on a flop with a synchronous reset, so
@@ -837,16 +846,38 @@ base-layer masks stay as they are. A change that needs more than the spares in r
 the unit that it touches needs a new placement of the block and new masks on every
 layer.
 
+Release 1.5
+===========
+
+Release 1.5 is a new layout of the level ``ludlow_dpd``, built from synthesis at
+1228.8 MHz of RTL that carries release 1.4's function, the clip flags of ``STATUS``
+(bits 9 ``CARRIER_CLIP`` and 10 ``PEAKING_CLIP``, sticky, cleared by a ``STATUS`` read;
+*Ludlow-DPD interface*, section Clip flags). It keeps the outline, the pins and the
+macro places of releases 1.3 and 1.4. Its two ``clip_result`` registers are scripted
+slice registers in their stage-11 columns like every other forward-path register, so
+the slice report covers them. Release 1.5 also withdraws BVALID and RVALID at the first
+AXI edge of an AXI reset (section Windows at the slave).
+
+The chip takes release 1.5's GDS and views for all eight copies, built by ``make views``
+into ``build/ludlow_dpd/views/``, with the abstract and Liberty models committed under
+``views/``. ``make dropin`` compares the abstract with release 1.4's
+(``views/eco1/ludlow_dpd.lef``) and fails unless the ``SIZE``, ``SYMMETRY`` and ``PIN``
+statements agree, so release 1.5 drops into the same slot with the same orientations,
+keep-outs and grid. Every cell is placed anew, so unlike a metal-only change release
+1.5 changes the chip's masks on every layer, and the chip takes its netlist, SPEF and
+Liberty views again. Its insertion delays are those of its own run, and the chip
+balances to those means (section Balancing the copies). The pin budget and the 20 ps
+skew between the clock pins stay as they are.
+
 Release 1.4: the metal-only change eco1
 =======================================
 
 Release 1.4 is the level ``ludlow_dpd_eco1``: release 1.3's final layout with the clip
-flags of ``STATUS`` (bits 9 ``CARRIER_CLIP`` and 10 ``PEAKING_CLIP``, sticky, cleared by
-a ``STATUS`` read; *Ludlow-DPD interface*, section Clip flags) made from 36 spare cells
-and new wires on M2 to M5 (*Ludlow-DPD specification*, section Metal-only change eco1).
-In release 1.3 both bits read 0. The chip takes this level's GDS and views, built by
-``make eco1`` into ``build/ludlow_dpd_eco1/views/``, for all eight copies; its abstract and
-Liberty models are committed under ``views/eco1/``.
+flags of ``STATUS`` made from 36 spare cells and new wires on M2 to M5 (*Ludlow-DPD
+specification*, section Metal-only change eco1). In release 1.3 both bits read 0. A chip
+that already holds release 1.4 keeps this level's GDS and views, which ``make eco1``
+builds at commit 6afb5ee into ``build/ludlow_dpd_eco1/views/``. Its abstract and
+Liberty models stay committed under ``views/eco1/``.
 
 Every cell of release 1.3 keeps its master and place, the fill and taps included, and the
 die, core, pins, pin shapes and every shape on M6 to M9 and on the vias from V5 up are
@@ -855,7 +886,7 @@ placement in the chip and the chip's base-layer masks therefore stay as they are
 grid that the chip joins on M9 is unchanged. What the chip takes again is the block's
 metal and via layers up to M5, its netlist, SPEF and Liberty views.
 
-.. list-table:: Views of release 1.4 (run r30) against release 1.3 (``views/`` and ``views/eco1/``)
+.. list-table:: Views of release 1.4 (run r30, ``views/eco1/``) against those of release 1.3
    :header-rows: 1
    :widths: 34 66
 
@@ -878,21 +909,21 @@ metal and via layers up to M5, its netlist, SPEF and Liberty views.
      - Unchanged
 
 The flags are new register bits of ``STATUS`` at offset 0x004 (bits 9 and 10), cleared
-by a read of ``STATUS``. Software written for release 1.3 reads them as 0 there, and on
-the eco1 revision a driver that does not use them can ignore them. A debugger that reads
+by a read of ``STATUS``. Software written for release 1.3 reads them as 0 there, and from
+release 1.4 on a driver that does not use them can ignore them. A debugger that reads
 ``STATUS`` clears them too (*Ludlow-DPD interface*, section Clip flags).
 
 Speed grade fast
 ================
 
 The level ``ludlow_dpd_fast`` is the same block for a transmitter that runs it at
-1351.68 MHz (``core_clk`` 739.8 ps, ``axi_clk`` 1479.6 ps at half that rate), with
-release 1.4's function (*Ludlow-DPD specification*, section Speed grade fast). It is a
-build of its own from synthesis, in the same outline, with every signal and supply pin
-at the same place and on the same layer, so a chip can place either grade in the same
-slot with the same orientations, keep-outs and grid. ``make fast`` builds it into
-``build/ludlow_dpd_fast/``, and its abstract and Liberty models are committed under
-``views/fast/``. ``make fast-dropin`` compares its abstract with release 1.4's.
+1351.68 MHz (``core_clk`` 739.8 ps, ``axi_clk`` 1479.6 ps at half that rate), built from
+the same RTL as release 1.5 (*Ludlow-DPD specification*, section Speed grade fast). It
+is not released. It is a build of its own from synthesis, in the same outline, with
+every signal and supply pin at the same place and on the same layer, so a chip can
+place either grade in the same slot with the same orientations, keep-outs and grid.
+``make fast`` builds it into ``build/ludlow_dpd_fast/``, and its abstract and Liberty
+models are committed under ``views/fast/``. ``make fast-dropin`` compares its abstract with release 1.4's.
 
 .. list-table:: Which files the chip takes for each grade
    :header-rows: 1
@@ -902,8 +933,12 @@ slot with the same orientations, keep-outs and grid. ``make fast`` builds it int
      - GDS, netlist, SPEF
      - Abstract and Liberty
      - Constraints of the views
-   * - 1228.8 MHz (release 1.4)
-     - ``build/ludlow_dpd_eco1/views/``
+   * - 1228.8 MHz (release 1.5)
+     - ``build/ludlow_dpd/views/``
+     - ``views/``
+     - ``constraints/views.sdc``
+   * - 1228.8 MHz (release 1.4, for a chip that holds it)
+     - ``build/ludlow_dpd_eco1/views/``, built at commit 6afb5ee
      - ``views/eco1/``
      - ``constraints/views.sdc``
    * - 1351.68 MHz (``ludlow_dpd_fast``)
@@ -911,7 +946,7 @@ slot with the same orientations, keep-outs and grid. ``make fast`` builds it int
      - ``views/fast/``
      - ``constraints/fast/views.sdc``
 
-.. list-table:: The two grades, release 1.4 from r31 and ``ludlow_dpd_fast`` from r37 (sign-off and ``make clocks``)
+.. list-table:: The two grades, release 1.4 from r31 and ``ludlow_dpd_fast`` from r37 (sign-off and ``make clocks``), for planning
    :header-rows: 1
    :widths: 40 30 30
 
@@ -936,6 +971,8 @@ slot with the same orientations, keep-outs and grid. ``make fast`` builds it int
    * - Standard-cell power on the workload at TT, and with the SRAMs (estimate)
      - 24.628 and 62.558 mW
      - 28.459 and 68.376 mW
+
+Release 1.5's figures at 1228.8 MHz are given in its run record and the README.
 
 The port budgets stay in picoseconds at the faster grade, since the neighbouring
 blocks' delays do not shrink, so the chip keeps its input and output delays and its

@@ -151,7 +151,8 @@ A master that lowers AWVALID, WVALID or ARVALID in a cycle in which the slave's 
 is high, as a master that is reset alone may do, has its attempt dropped. The slave
 checks in cycle 3 that the VALIDs were still high in the handshake cycle, and a write
 is dropped whole when only one of AWVALID and WVALID was still high. A dropped attempt
-has no effect and gets no response, and the next transfer is served normally.
+has no effect and gets no response. The slave is idle again from cycle 4, as after a
+response handshake in cycle 3. The next transfer is served normally.
 
 BVALID and RVALID are held until BREADY and RREADY. RDATA is not defined while RVALID
 is low. The slave is idle from the cycle after the response handshake, and if the next
@@ -302,20 +303,19 @@ AXI reset alone changes no register.
    * - 9
      - ``CARRIER_CLIP``
      - Sticky, cleared by a read of ``STATUS``: a carrier output sample saturated its
-       I or its Q part since the last read (see Clip flags). From the eco1 revision on;
+       I or its Q part since the last read (see Clip flags). From release 1.4 on;
        reads 0 in release 1.3.
    * - 10
      - ``PEAKING_CLIP``
-     - The same for the peaking output. From the eco1 revision on; reads 0 in
-       release 1.3.
+     - The same for the peaking output. From release 1.4 on; reads 0 in release
+       1.3.
 
 Clip flags
 ----------
 
-``CARRIER_CLIP`` and ``PEAKING_CLIP`` exist from the eco1 revision of the block, the
-first metal-only change on release 1.3, and read 0 in release 1.3 itself. They tell
-software that a branch's output saturated, the clipping monitor that a transmitter's
-calibration needs.
+``CARRIER_CLIP`` and ``PEAKING_CLIP`` exist from release 1.4 on and read 0 in release
+1.3. They tell software that a branch's output saturated, the clipping monitor that a
+transmitter's calibration needs.
 
 A branch's flag is set at each core edge at which that branch's output registers
 (stage 12) take a sample with valid high whose rounding to 16 bits saturated its I or
@@ -337,15 +337,15 @@ Clearing on read was chosen over clearing by writing ones:
 
 - It needs no change to the write rules. A write to ``STATUS`` is still refused with
   SLVERR and changes nothing, so no flag is cleared by a write. Clearing by writing ones
-  would lift that refusal and change the decode and refusal logic of every write, in
-  metal, for four or five more spare gates and their nets.
+  would lift that refusal and change the decode and refusal logic of every write, which
+  in release 1.4's metal-only change took four or five more spare gates and their nets.
 - The clear is the read itself, so no saturation can fall between the read and the
   clear. With write-one-to-clear, a saturation between the read and the write of a flag
   that already reads 1 would be cleared unseen.
-- In metal it costs one shared term (the read enable of the response register and the
-  decoded ``STATUS`` select, with the core reset) and, for each flag, a set term, a hold
-  term and an OR into bit 9 or 10 of the read data. The spare gates and flip-flops are
-  listed in *Ludlow-DPD specification*, section Metal-only change eco1.
+- It costs one shared term (the read enable of the response register and the decoded
+  ``STATUS`` select, with the core reset) and, for each flag, a set term, a hold term
+  and an OR into bit 9 or 10 of the read data. Release 1.4 made them from spare gates
+  and flip-flops, listed in *Ludlow-DPD specification*, section Metal-only change eco1.
 
 Its side effects: every read of ``STATUS`` takes the flags, a debugger's read included,
 so software that shares the register with a debugger loses the flags that the
@@ -489,8 +489,9 @@ Resets
 Each reset port passes two registers. Both registers of ``axi_rst_n`` are clocked by
 ``axi_clk``. ``core_rst_n`` is registered on ``core_clk`` and then on ``axi_clk``, so
 the core reset begins and ends at AXI edges. Both domains read the second register at
-the edges of their own clocks, and the slave's ready outputs also read the AXI reset
-port and the first register of each reset.
+the edges of their own clocks. The slave's ready outputs also read the AXI reset port
+and the first register of each reset, and its response outputs the AXI reset port and
+the first register of the AXI reset.
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +510,10 @@ port and the first register of each reset.
        survive.
    * - ``axi_rst_n``
      - 2 ``axi_clk`` cycles
-     - The slave state, with any response not yet given, is cleared. The slave accepts
-       nothing and drives all its outputs low. The core keeps running, and a command
-       that it has already taken is completed, with only its answer dropped.
+     - The slave state is cleared, and every response, shown or not yet given, is
+       dropped. The slave accepts nothing and drives all its outputs low. The core keeps
+       running, and a command that it has already taken is completed, with only its
+       answer dropped.
 
 No port accepts a transfer while the logic behind it is in reset. An access offered in
 the first cycle after a reset ends waits until the slave raises its ready outputs.
@@ -551,6 +553,9 @@ clock that names the edge.
      - After AXI edge e, up to AXI edge r+2. The last handshake is at AXI edge e
        and the first after the reset at AXI edge r+3.
    * - ``axi_rst_n``
+     - BVALID, RVALID, BRESP and RRESP are low.
+     - After AXI edge e, up to AXI edge r+2
+   * - ``axi_rst_n``
      - All slave outputs are low.
      - From AXI edge e+2 up to AXI edge r+2
    * - ``axi_rst_n``
@@ -559,8 +564,10 @@ clock that names the edge.
 
 A command that the core took before an AXI reset completes with all its effects, and
 one that it had not taken has none, so a command caught by an AXI reset takes effect
-completely or not at all. A response launched before AXI edge e+2 can still be shown
-in the first two cycles of an AXI reset.
+completely or not at all. A response to a transfer accepted before the reset that falls
+due at or after AXI edge e is never shown, one already shown is withdrawn at edge e,
+and no response stands on the bus when ``axi_rst_n`` is high again. RDATA clears from
+AXI edge e+2, with the slave's own reset.
 
 READY is registered, so a handshake can still complete at AXI edge a, at which the
 core reset falls. Every core flop still samples its reset high at that edge, so no
@@ -667,10 +674,12 @@ at the first core edge at which it sees the flags differ with neither reset asse
      - Abandoned, with no response. The command is not executed.
      - Abandoned, with no response.
    * - Taken, executing
-     - SLVERR. The command stops, SRAM writes already made stay, and
-       ``SYNC_REQUIRED`` = 1.
+     - SLVERR. The command stops and SRAM writes already made stay. A table command
+       still makes a write due at core edge a+1, and the engine makes none from that
+       edge. ``SYNC_REQUIRED`` = 1.
      - Completed with all its register and SRAM effects, with no response. A new
-       access waits until it completes, up to 516 core cycles for a ``SYNC``.
+       access waits until it completes, up to 516 core cycles for a ``SYNC``, and the
+       core takes it at the core edge after that command's answer.
      - The command stops, with no response.
    * - Answered, not yet seen by the slave
      - SLVERR if the slave sees the reset no later than the answer. The command has
@@ -679,7 +688,7 @@ at the first core edge at which it sees the flags differ with neither reset asse
      - No response.
    * - Response presented
      - Kept unchanged until its handshake.
-     - Dropped, BVALID and RVALID low.
+     - Withdrawn at AXI edge e, BVALID and RVALID low.
      - Dropped.
 
 Transfer latency
@@ -744,3 +753,15 @@ READY follows the response handshake as given in AXI4-Lite slave.
      - One bank 0 word is read in each cycle, the 256 carrier words first and then
        the 256 peaking words, and each is written to bank 1 two cycles after its
        read. ``SYNC_REQUIRED`` clears at edge T+516.
+   * - Capture and pass of an accepted ``UPDATE``
+     - ``CAPTURE_DONE`` is set at the edge that writes capture word 255, which starts
+       the pass's first cycle. ``COMMIT_PENDING`` and ``PASS_CYCLES`` take their
+       values ``PASS_CYCLES`` edges later, at the edge at which the pass's last write
+       is made. With ``AUTO_SWAP`` = 1 in the cycle before that edge, ``ACTIVE_BANK``
+       toggles at the next edge instead, and ``COMMIT_PENDING`` stays 0.
+   * - Replay
+     - ``BUSY`` falls ``PASS_CYCLES`` edges after ``ACTIVE_BANK`` toggles for the
+       commit.
+   * - Aborted capture
+     - An aborted capture sets ``CAPTURE_ERROR`` and clears ``BUSY`` at the edge that
+       ends the aborting cycle.

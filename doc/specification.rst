@@ -769,7 +769,7 @@ and need no timing exception.
        ready outputs low and ends a transfer already handed to the core with SLVERR.
      - SRAM contents, the slave's other state
    * - ``axi_rst_n``
-     - Slave state with any response not yet given, the request flag. The core
+     - Slave state, every response shown or not yet given, the request flag. The core
        holds the acknowledge flag at 0 in every cycle in which it sees the AXI reset,
        also while a command runs. It completes a command it has already taken, and
        the completion then leaves the flag alone, so that its answer is dropped.
@@ -815,6 +815,15 @@ answers it with SLVERR and RDATA 0 at AXI edge a+1, its only response. The last
 handshake before an AXI reset comes two AXI cycles before the slave enters reset at AXI
 edge e+2, and the reset abandons it as it abandons every transfer in progress. After
 either reset every transfer that the slave accepts gets exactly one response.
+
+The response registers (BVALID with BRESP, and RVALID with RRESP) are cleared at every
+AXI edge at which the AXI reset port, the first flop of the AXI tree or the second flop
+(the slave's reset) is low. BVALID and RVALID are therefore low after AXI edge e up to
+AXI edge r+2. A response to a transfer accepted before the reset that falls due at or
+after edge e is never shown, one already shown is withdrawn at edge e, and no response
+stands on the bus when ``axi_rst_n`` is high again, as *AMBA AXI and ACE Protocol
+Specification*, section A3.1.2 Reset, asks of a slave (RVALID and BVALID low during
+reset). RDATA clears from AXI edge e+2, with the slave's own reset.
 
 Every flop with a reset must sample it at an edge of its own clock. The first flop of the
 core tree must still be low at the next AXI edge, which takes a port held low for 2 core
@@ -898,6 +907,13 @@ drives the ``scan_out`` pin in place of the tie cell.
 The ASAP7 scan flop has only an inverted output, so a bit reaches ``scan_out`` inverted
 once for every flop it passes. The scan shift simulation allows for the length of each
 chain, and on the final netlist it flushes all eight chains.
+
+Scan shift opens every clock gate, and the schedule's rules do not apply to shifted
+data. The engine's assertions (``write_address_of_read`` in ``dpd_engine``, and
+``previous_read_cleared``, ``bin_shift_after_reads`` and ``reads_two_apart`` in
+``dpd_engine_schedule``) are therefore disabled while the core reset is asserted or
+``scan_en`` = 1. After a shift the flops hold shifted data until the functional reset,
+as after power-up.
 
 Floorplan
 =========
@@ -995,6 +1011,12 @@ the next 37 um, and address, enables and clock the top 10 um. The coefficient
 registers therefore sit low in each channel, with the read-modify-write logic above
 them. Macros either abut or leave at least 14 um, because a narrower row gets no tap
 cell.
+
+The floorplan derives the macro places from the region areas of the netlist, but every
+build from release 1.5 on keeps release 1.4's places to the nanometre (``macro_places``
+in ``flow/settings.tcl``). Another netlist can move an SRAM by a few nanometres (the
+grade's moved two by 1 to 2 nm), which moves an end strap of the grid, and so a ``VSS``
+pin of the abstract, by one site.
 
 Pins
 ----
@@ -1109,20 +1131,27 @@ pins they come from, and the placer fills the logic in around the columns.
 
 The script finds the stage of a register from the netlist, by counting the registers
 and SRAM reads between it and the input pins, and orders the bits of a column by the y
-of the pin that each comes from or drives. After routing and repair no scripted
-register may lie more than 2 um from its site, and the slice report gives the largest
-displacement. In the first placement run the script placed 3,274 registers, and the
-largest displacement after repair was 1.35 um. In the routed runs r06 to r08 the
-largest displacement was 1.350 um, and no register exceeded the bound.
+of the pin that each comes from or drives. The coefficient registers of stage 7
+(``carrier_gains`` and ``peaking_gains``), which only the branch SRAMs feed, are the
+exception. They are ordered by the registers that they feed (``slice_fanout_keyed`` in
+``flow/settings.tcl``), because ordered by the SRAM pins half of them sat at the SRAMs'
+end of the channel, 78 um from their Booth selects, while the SRAM reads keep over
+300 ps of slack. After routing and repair no scripted register may lie more than 2 um
+from its site, and the slice report gives the largest displacement. In the first
+placement run the script placed 3,274 registers, and the largest displacement after
+repair was 1.35 um. In the routed runs r06 to r08 the largest displacement was
+1.350 um, and no register exceeded the bound. From release 1.5 on the two
+``clip_result`` registers of stage 11 are scripted in their columns like the other
+result registers, which gives 3,276 scripted registers.
 
 Spare cells
 ===========
 
-Release 1.3 places spare gates and flip-flops throughout the standard-cell area, so that
-a late fix of the size that a functional change takes (about 40 gates and 8 flip-flops
-inside one unit) can be made in the metal layers alone, with the base layers of all
-eight copies unchanged. The spares are created by the flow from committed settings on
-every build; ``make spares`` checks them on the final database.
+From release 1.3 on, spare gates and flip-flops stand throughout the standard-cell
+area, so that a late fix of the size that a functional change takes (about 40 gates and
+8 flip-flops inside one unit) can be made in the metal layers alone, with the base
+layers of all eight copies unchanged. The spares are created by the flow from committed
+settings on every build; ``make spares`` checks them on the final database.
 
 Mix
 ---
@@ -1378,10 +1407,21 @@ Metal-only change eco1
 
 Release 1.4 adds the clip flags of ``STATUS`` (*Ludlow-DPD interface*, section Clip
 flags) to release 1.3's final database in the metal layers alone, as the level
-``ludlow_dpd_eco1``. Release 1.3's RTL, bench, scripts and databases stay as they are,
-and ``make`` rebuilds them. The change's RTL and bench are patches (``eco/eco1/rtl.patch``
-and ``eco/eco1/tb.patch``) that ``make eco1-src`` applies to copies under
-``build/ludlow_dpd_eco1/src``.
+``ludlow_dpd_eco1``. The change's RTL is a patch on release 1.3's RTL
+(``eco/eco1/rtl.patch``), and its bench patch is the clip test of the bench
+(``tests/bench/clip.patch``). The scripts of this section and the level's sign-off
+configuration (``eco/eco1/ludlow_dpd_eco1.toml``) stay in ``eco/eco1/``, outside the build
+and CI. They run at commit 6afb5ee, where ``make eco1`` builds the level and
+``make signoff`` rebuilds releases 1.3 and 1.4.
+
+Release 1.5 builds the same function from its RTL, which holds the RTL change below as
+ordinary RTL. It is a new layout of the level ``ludlow_dpd`` from synthesis, in release
+1.4's outline, pins and macro places, so the spare mapping, tapped nets, clocking and
+routing of this section have no part in it, and its two ``clip_result`` registers are
+scripted slice registers of stage 11 (section Slice placement). ``make dropin`` compares
+its abstract with release 1.4's (``views/eco1/ludlow_dpd.lef``) and fails unless the
+``SIZE``, ``SYMMETRY`` and ``PIN`` statements agree, so that release 1.5 drops into the
+same slot.
 
 RTL change
 ----------
@@ -1392,8 +1432,8 @@ without a clock gate, reset or valid) and passes on ``clip_result`` AND its outp
 bit. The register file keeps ``carrier_clipped`` and ``peaking_clipped``, which are set by
 that pulse while ``RUN`` = 1, held until a ``STATUS`` read executes (the enable of the
 response register with the ``STATUS`` select) and cleared by the core reset. Bits 9 and 10
-of the read data take them. The patched RTL goes through the unchanged synthesis script,
-and that netlist is the level's ``files.synth``.
+of the read data take them. For release 1.4 the patched RTL goes through the unchanged
+synthesis script, and that netlist is the level's ``files.synth``.
 
 The set therefore falls at the edge at which the output registers take the saturated
 sample, one edge after the result register. The qualification by ``RUN`` and the core
@@ -1723,15 +1763,14 @@ Speed grade fast
 A transmitter with a wider instantaneous bandwidth runs the same predistorter at
 1351.68 MHz, eleven times the 122.88 MHz radio reference, with one sample per core cycle
 and ``axi_clk`` at half that rate (675.84 MHz). This speed grade is the level
-``ludlow_dpd_fast``, a new build from synthesis of release 1.4's RTL, which is release
-1.3's RTL with the clip flags of ``STATUS`` (``rtl/`` with ``eco/eco1/rtl.patch``). It
-keeps the release's outline and every pin, so that a chip can take either grade in the
-same slot. Releases 1.3 and 1.4 stay as they are, and ``make`` keeps rebuilding them.
-``make fast`` builds the level in ``build/ludlow_dpd_fast``, with the settings of
-``flow/grade_fast.tcl`` and the constraints of ``constraints/fast/``. An RTL change that
-the grade needs is a patch under ``grades/fast/``, applied after the eco1 patch, and
-comes with the path report that calls for it. The figures below are limits and
-estimates from the release's design, since the grade has not been built yet.
+``ludlow_dpd_fast``, a new build from synthesis of the same RTL as release 1.5
+(``rtl/``). It keeps the release's outline and every pin, so that a chip can take either
+grade in the same slot. The grade is not released. ``make fast`` builds the level in
+``build/ludlow_dpd_fast``, with the settings of ``flow/grade_fast.tcl`` and the
+constraints of ``constraints/fast/``. An RTL change that the grade needs is a patch
+under ``grades/fast/``, applied to copies of ``rtl/``, and comes with the path report
+that calls for it. The figures below are limits, and estimates from the release's
+design.
 
 Clocks of the grade
 -------------------
@@ -1936,22 +1975,12 @@ built abstract (``scripts/lef_dropin.py``). Because the eco1 abstract lists ``VD
 ``VSS`` first, the ``PIN`` statements are compared by name, with their shapes as sets,
 and not by their order in the file.
 
-The grade keeps release 1.4's macro places to the nanometre (``macro_places`` in
-``flow/grade_fast.tcl``). The floorplan derives them from the region areas of the
-netlist, and the grade's own netlist moved two SRAMs by 1 to 2 nm, which moved an end
-strap of the grid, and so a ``VSS`` pin of the abstract, by one site. The slice columns
-are those of the release, except that the coefficient registers of stage 7 (``carrier_gains``
-and ``peaking_gains``), which only the branch SRAMs feed, are ordered in their columns
-by the registers that they feed and not by the SRAM pins (``slice_fanout_keyed``). At the
-release's placement half of them sat at the SRAMs' end of the channel, 78 um from
-their Booth selects, a wire that the grade's stage 8 cannot afford, while the SRAM
-reads keep over 300 ps of slack.
-
-The two ``clip_result`` registers come from synthesis like the other result registers
-of stage 11 and get slice sites in their columns, which closes review row E1 at this
-level (*Ludlow-DPD design review*, section Review of the metal-only change eco1). The
-spare clusters are made afresh on the grade's placement. Their places and mixes need not
-match release 1.3's, and the eco1 mapping of spares has no use at this level.
+The grade keeps release 1.4's macro places and the release's slice columns, with the
+coefficient registers of stage 7 ordered by the registers that they feed (sections
+Regions and Slice placement). That order matters most at this grade, whose stage 8
+cannot afford the 78 um wire from the SRAMs' end of the channel. The spare clusters are
+made afresh on the grade's placement. Their places and mixes need not match release
+1.3's, and the eco1 mapping of spares has no use at this level.
 
 The power target is release 1.2's goal of 26.07 mW scaled by the clock ratio of 1.1
 (28.677 mW, rounded down), which keeps the energy per sample. The scaling also covers
@@ -1962,9 +1991,9 @@ which leaks more, takes from that.
 Bench and views
 ---------------
 
-The grade's bench is the locked testbench with ``eco/eco1/tb.patch``, run with
-``+period_ns=0.7398`` and no other change, and its workload run gives the activity for
-the power figure. The abstract and the Liberty models at SS, TT and FF are written from
+The grade's bench is the release's, the locked testbench with the patches in
+``tests/bench/``, run with ``+period_ns=0.7398`` and no other change, and its workload
+run gives the activity for the power figure. The abstract and the Liberty models at SS, TT and FF are written from
 ``constraints/fast/views.sdc`` and committed under ``views/fast/``, and sign-off compares
 them with the views of each build.
 
@@ -2514,13 +2543,19 @@ commit 6b275cd, since 3f5abc0 added only assertions, which synthesis leaves out.
 here on an RTL change needs a reason from a report, a review row or a failing test,
 named in its commit.
 
-One change follows the freeze, for review rows I1 and I2 and the requirement that no
-port accepts a transfer while the logic behind it is in reset. The second flop of the
+The first change after the freeze is for review rows I1 and I2 and the requirement that
+no port accepts a transfer while the logic behind it is in reset. The second flop of the
 core reset tree moves to ``axi_clk``, and the slave's ready outputs also read the AXI
 reset port and the first flop of each reset tree (see Resets). It adds one AND4 cell and
 no flop, which gives 47,389 synthesized cells and 6,524.8 um² of cell area. The outline
 fixed at the freeze is kept. Review row I3 calls for no RTL change, since it is a
 condition that the schedule meets (*Ludlow-DPD design review*).
+
+Release 1.5 changes the RTL in three more ways: the clip flags of ``STATUS``, which
+release 1.4 made in metal (section Metal-only change eco1), the clear of the AXI
+responses during an AXI reset (section Resets), and the engine's assertions, which are
+disabled in scan shift (section Test). *Ludlow-DPD design review* lists the findings
+behind them in rows N1 to N3. The outline is kept.
 
 .. list-table:: Figures at RTL freeze (``MEMORY_DEPTH`` = 2)
    :header-rows: 1

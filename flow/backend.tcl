@@ -74,10 +74,18 @@ proc open_corners {database tree_built} {
 }
 
 # Detailed placement with the scripted registers held at their sites, so that only the logic around them moves. Of
-# two scripted registers that repair has sized into each other, the second stays free.
+# two scripted registers that repair has sized into each other, the second stays free, and so does one that repair has
+# sized over a locked spare or tap, since neither may move.
 proc legalize {} {
   global build_dir
   set block [ord::get_db_block]
+  set fixed [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {LOCKED FIXED} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
   set file [open $build_dir/slices.txt]
   set rows [dict create]
   foreach line [split [read $file] \n] {
@@ -96,7 +104,16 @@ proc legalize {} {
     set edge -1
     foreach entry [lsort -integer -index 0 $entries] {
       lassign $entry left right inst
-      if {$left >= $edge} {
+      set clear 1
+      if {[dict exists $fixed $y]} {
+        foreach span [dict get $fixed $y] {
+          if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear && $left >= $edge} {
         $inst setPlacementStatus FIRM
         lappend held $inst
         set edge $right

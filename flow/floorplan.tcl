@@ -137,8 +137,7 @@ set macros [list \
   u_carrier_bank1 R0 $carrier_x \
   u_peaking_bank0 MY [expr {$carrier_x + $table_width}] \
   u_peaking_bank1 R0 $peaking_x]
-# A speed grade keeps the release's macro places (macro_places, in um), which its own netlist's region areas would
-# move by a few nanometres, and with them an end strap of the grid that is a supply pin of the abstract.
+# release 1.4's places where set (flow/settings.tcl)
 if {[info exists macro_places]} {
   set kept {}
   foreach {name orient x} $macros {

@@ -10,13 +10,3 @@ set grade_backend {port_register_window_ps 37.0}
 
 # SLVT from the first timing repair on, within the specification's share
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-
-# Coefficient registers by the multipliers that they feed, not by their SRAM's pins: in r34 a carrier coefficient bit
-# crossed 78 um of the channel to its Booth selects, while the SRAM reads kept 327 ps of slack.
-set slice_fanout_keyed {*.u_carrier_bank?.u_ram *.u_peaking_bank?.u_ram}
-
-# release 1.4's macro places, so that the abstract's pins and supply straps stay where they are
-set macro_places {
-  u_shaping 18.320 u_capture 87.090 u_carrier_bank0 103.810 u_carrier_bank1 146.433 u_peaking_bank0 163.153
-  u_peaking_bank1 205.800
-}

@@ -54,6 +54,17 @@ set die_margin 2.16
 set macro_row_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set region_density 0.55
+# Release 1.4's macro places, in um, which the region areas of a later netlist would move by a few nanometres, and
+# with them an end strap of the grid that is a supply pin of the abstract.
+set macro_places {
+  u_shaping 18.320 u_capture 87.090 u_carrier_bank0 103.810 u_carrier_bank1 146.433 u_peaking_bank0 163.153
+  u_peaking_bank1 205.800
+}
+
+# slices
+# Coefficient registers by the multipliers that they feed, not by their SRAM's pins: in r34 a carrier coefficient bit
+# crossed 78 um of the channel to its Booth selects, while the SRAM reads kept 327 ps of slack.
+set slice_fanout_keyed {*.u_carrier_bank?.u_ram *.u_peaking_bank?.u_ram}
 
 # pins
 set pin_layer_horizontal M4

@@ -173,6 +173,22 @@ while {$changed} {
   }
 }
 
+# A register after the splitter that reaches no output pin, such as a branch's clip flag, goes with the branch of the
+# registers that feed it.
+foreach entry $order {
+  lassign $entry name s
+  if {$s <= 7 || [dict exists $side $name]} {
+    continue
+  }
+  foreach source [dict get $fanin $name] {
+    if {[lindex $source 0] eq "register" && [dict exists $side [lindex $source 1]]} {
+      foreach branch [dict keys [dict get $side [lindex $source 1]]] {
+        dict set side $name $branch 1
+      }
+    }
+  }
+}
+
 # Regions from the macros: the first three stages west of the splitter, the splitter up to stage 7, each branch in
 # its channel from the stage 7 registers that feed it alone, and the pin registers east.
 proc macro_box {pattern} {
@@ -215,7 +231,7 @@ foreach inst $registers {
 puts "registers with no stage: [llength $left_out]"
 
 # Order key: the y of the pin that a register drives or comes from, else the mean key of the registers of the
-# stage before it. A grade can name SRAMs in slice_fanout_keyed (patterns of instance names): a register that only
+# stage before it. The settings can name SRAMs in slice_fanout_keyed (patterns of instance names): a register that only
 # they feed is keyed by the registers that it feeds, so that it stands by its logic and the SRAM read crosses the
 # channel instead.
 if {![info exists slice_fanout_keyed]} {

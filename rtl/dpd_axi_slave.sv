@@ -52,6 +52,7 @@ module dpd_axi_slave
   logic idle;
   logic core_in_reset;
   logic ready_allowed;
+  logic response_clear;
   logic respond;
   logic respond_write;
   logic respond_error;
@@ -147,8 +148,12 @@ module dpd_axi_slave
   assign respond_write = accepted ? accepted_write : request_write;
   assign respond_error = core_in_reset || response_error;
 
+  // The responses also clear while the AXI reset port or the first reset flop is low, so that no response is shown
+  // after an edge that samples the reset.
+  assign response_clear = !rst_n || !raw_rst_n || !first_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (response_clear) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else if (respond && respond_write) begin
@@ -160,7 +165,7 @@ module dpd_axi_slave
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (response_clear) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= RESP_OKAY;
     end else if (respond && !respond_write) begin

@@ -10,7 +10,8 @@ module dpd_branch
   input  logic [MEMORY_DEPTH:0][1:0][1:0][DRIVE_DIGIT_BITS-1:0]    digits,
   output logic                    out_valid,
   output logic [SAMPLE_WIDTH-1:0] out_i,
-  output logic [SAMPLE_WIDTH-1:0] out_q
+  output logic [SAMPLE_WIDTH-1:0] out_q,
+  output logic                    clip
 );
 
   localparam int PRODUCT_WIDTH = GAIN_USED_WIDTH + 2 * ((DRIVE_WIDTH + 1) / 2) + 1;
@@ -30,6 +31,8 @@ module dpd_branch
 
   logic [MEMORY_DEPTH:0][1:0][PRODUCT_WIDTH-1:0] product;
   logic [1:0][SAMPLE_WIDTH-1:0]                  rounded;
+  logic [1:0]                                    saturated;
+  logic                                          clip_result;
   logic [1:0][SAMPLE_WIDTH-1:0]                  result;
 
   // valid bits
@@ -190,14 +193,22 @@ module dpd_branch
       .SHIFT    (OUTPUT_SHIFT),
       .OUT_WIDTH(SAMPLE_WIDTH)
     ) u_round (
-      .value (stage10_total),
-      .result(rounded[part])
+      .value    (stage10_total),
+      .result   (rounded[part]),
+      .saturated(saturated[part])
     );
   end
 
   always_ff @(posedge stage11_clk) begin
     result <= rounded;
   end
+
+  // clip flag of each result
+  always_ff @(posedge clk) begin
+    clip_result <= saturated[0] || saturated[1];
+  end
+
+  assign clip = clip_result && out_valid;
 
   assign out_i = result[0];
   assign out_q = result[1];

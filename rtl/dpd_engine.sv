@@ -344,9 +344,9 @@ module dpd_engine
   assign peaking_we = shadow_write;
   assign peaking_addr = shadow_address;
 
-  // forwarding check
+  // forwarding check, off in scan shift
   // the next read replaces the last read address before the add, so a copy made there would write the wrong word
-  write_address_of_read: assert property (@(posedge clk) disable iff (!rst_n)
+  write_address_of_read: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !shadow_write || ($past(shadow_read, 4) && shadow_address == $past(shadow_address, 4)));
 
 endmodule

@@ -201,19 +201,20 @@ module dpd_engine_schedule
   end
 
   // schedule checks
+  // Scan shift opens every clock gate and loads shifted data, so the checks are off while scan_en is high.
   localparam int FIRST_READ = FIRST_ADD - 3;
   localparam int LAST_READ = FIRST_READ + MEMORY_DEPTH * (MEMORY_DEPTH - 1);
 
   // a valid bit left from the sequence before would forward its last result into the first update of this one
-  previous_read_cleared: assert property (@(posedge clk) disable iff (!rst_n)
+  previous_read_cleared: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !$past(sequence_start) || !previous_valid);
 
   // a shift before the last read of a sample sends that read to the bin of the next sample
-  bin_shift_after_reads: assert property (@(posedge bin_shift_clk) disable iff (!rst_n)
+  bin_shift_after_reads: assert property (@(posedge bin_shift_clk) disable iff (!rst_n || scan_en)
     ~|sample_valid[LAST_READ-1:FIRST_READ]);
 
   // with reads one cycle apart the second merge comes before the first add has loaded the write register
-  reads_two_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  reads_two_apart: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !($past(shadow_read) && shadow_read));
 
 endmodule

@@ -29,7 +29,9 @@ module dpd_forward
   input  logic [127:0]            peaking_rdata1,
   output logic                    capture_tx_valid,
   output logic                    capture_fb_valid,
-  output logic [127:0]            capture_word
+  output logic [127:0]            capture_word,
+  output logic                    carrier_clip,
+  output logic                    peaking_clip
 );
 
   localparam int LAST_SPLIT_STAGE = 7;
@@ -222,7 +224,8 @@ module dpd_forward
     .digits   (carrier_digits),
     .out_valid(carrier_result_valid),
     .out_i    (carrier_result_i),
-    .out_q    (carrier_result_q)
+    .out_q    (carrier_result_q),
+    .clip     (carrier_clip)
   );
 
   dpd_branch u_peaking (
@@ -235,7 +238,8 @@ module dpd_forward
     .digits   (peaking_digits),
     .out_valid(peaking_result_valid),
     .out_i    (peaking_result_i),
-    .out_q    (peaking_result_q)
+    .out_q    (peaking_result_q),
+    .clip     (peaking_clip)
   );
 
   // stage 12, pin registers, zero whenever invalid

@@ -28,6 +28,8 @@ module dpd_registers
   input  logic                    capture_done,
   input  logic                    commit_pending,
   input  logic                    capture_error,
+  input  logic                    carrier_clip,
+  input  logic                    peaking_clip,
   input  logic [15:0]             pass_cycles,
   input  logic                    swap,
 
@@ -131,6 +133,9 @@ module dpd_registers
   logic                    sync_last_write;
 
   logic [31:0]             read_value;
+  logic                    status_read;
+  logic                    carrier_clipped;
+  logic                    peaking_clipped;
   logic                    response_clk;
 
   // command taken from the axi side
@@ -320,6 +325,20 @@ module dpd_registers
     end else begin
       update_start <= write_enable[SELECT_CTRL] && command_data[1];
       swap_request <= write_enable[SELECT_CTRL] && command_data[2];
+    end
+  end
+
+  // clip flags, cleared by a STATUS read
+  // A saturation at the edge that captures the read sets its flag again, so none is lost.
+  assign status_read = executing && !command_write && selected[SELECT_STATUS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carrier_clipped <= 1'b0;
+      peaking_clipped <= 1'b0;
+    end else begin
+      carrier_clipped <= (carrier_clip && run) || (carrier_clipped && !status_read);
+      peaking_clipped <= (peaking_clip && run) || (peaking_clipped && !status_read);
     end
   end
 
@@ -526,7 +545,7 @@ module dpd_registers
 
   // read data
   assign read_value = ({32{selected[SELECT_CTRL]}} & {28'd0, auto_swap, 2'b00, run})
-                   | ({32{selected[SELECT_STATUS]}} & {23'd0, capture_error, 3'd0, sync_required, active_bank, commit_pending, capture_done, busy})
+                   | ({32{selected[SELECT_STATUS]}} & {21'd0, peaking_clipped, carrier_clipped, capture_error, 3'd0, sync_required, active_bank, commit_pending, capture_done, busy})
                    | ({32{selected[SELECT_STEP]}} & {28'd0, step})
                    | ({32{selected[SELECT_ALIGN]}} & {24'd0, align})
                    | ({32{selected[SELECT_PASS_LEN]}} & {23'd0, pass_len})

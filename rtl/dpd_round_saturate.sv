@@ -4,7 +4,8 @@ module dpd_round_saturate #(
   parameter int OUT_WIDTH = 14
 ) (
   input  logic [IN_WIDTH-1:0]  value,
-  output logic [OUT_WIDTH-1:0] result
+  output logic [OUT_WIDTH-1:0] result,
+  output logic                 saturated
 );
 
   localparam int KEPT_WIDTH = IN_WIDTH - SHIFT;
@@ -40,5 +41,6 @@ module dpd_round_saturate #(
   );
 
   assign result = overflow ? {negative, {(OUT_WIDTH - 1){~negative}}} : rounded;
+  assign saturated = overflow;
 
 endmodule

@@ -66,6 +66,8 @@ module ludlow_dpd
   logic                    capture_done;
   logic                    commit_pending;
   logic                    capture_error;
+  logic                    carrier_clip;
+  logic                    peaking_clip;
   logic [15:0]             pass_cycles;
   logic                    swap;
 
@@ -156,7 +158,9 @@ module ludlow_dpd
     .peaking_rdata1  (peaking_rdata1),
     .capture_tx_valid(capture_tx_valid),
     .capture_fb_valid(capture_fb_valid),
-    .capture_word    (capture_word)
+    .capture_word    (capture_word),
+    .carrier_clip    (carrier_clip),
+    .peaking_clip    (peaking_clip)
   );
 
   // update engine
@@ -224,6 +228,8 @@ module ludlow_dpd
     .capture_done       (capture_done),
     .commit_pending     (commit_pending),
     .capture_error      (capture_error),
+    .carrier_clip       (carrier_clip),
+    .peaking_clip       (peaking_clip),
     .pass_cycles        (pass_cycles),
     .swap               (swap),
     .table_read         (table_read),

@@ -1,5 +1,5 @@
-# Ludlow-DPD speed grade fast: release 1.4's function (the clip flags of STATUS as RTL), built from synthesis at
-# 1351.68 MHz with axi_clk at half that, in the release's outline and pins (specification, section Speed grade fast)
+# Ludlow-DPD speed grade fast: the release's RTL, built from synthesis at 1351.68 MHz with axi_clk at half that, in
+# the release's outline and pins (specification, section Speed grade fast)
 include = "signoff/ludlow_dpd_fast.limits.toml"
 design = "grades/fast/design.json"
 related_clocks = [["core_clk", "axi_clk"], ["test_clk", "test_axi_clk"]]
