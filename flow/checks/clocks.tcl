@@ -25,11 +25,12 @@ proc register_of {iterm} {
 }
 
 # port registers: the flop behind each input and ahead of each output, through at most one buffer or inverter, by the
-# timer's names, which carry no escapes
+# timer's names, which carry no escapes. The scan ports are left out, since they are timed in scan shift against the
+# test clock and the chain ends are ordinary flops of the tree.
 set port_registers [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match scan_* [$bterm getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
