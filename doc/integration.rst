@@ -392,6 +392,15 @@ register within 40.7 ps (5% of the period) of the arrival that the budgets refer
      - 13.5
      - 9.7
      - 7.7
+   * - Largest distance of a functional port register in r39 (release 1.5, ``make clocks``)
+     - 9.3
+     - 5.2
+     - 3.5
+
+The sign-off clock check also counts the chain-end flops behind ``scan_out`` as port
+registers, and in r39 it reads 25.5 ps at SS for the one behind ``scan_out[3]``. The
+scan ports are timed in scan shift against the test clock with 2 ns outside, so the pin
+budget covers the functional ports alone, and ``make clocks`` fails beyond it.
 
 The budget stays at the r19 figures. The release 1.1 and 1.3 trees keep their port
 registers closer to the mean, so the block meets that budget with room to spare, but the
@@ -729,7 +738,7 @@ The ASAP7 scan flop (``SDFH``) has only the inverted output QN, so a bit is inve
 for every flop it passes. Each chain ends on a flop with a synchronous reset, so
 ``scan_out`` is known after a functional reset.
 
-.. list-table:: Chains in r27 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
+.. list-table:: Chains of release 1.5 in r39 (``scan_chains.txt``, pin centres from ``views/ludlow_dpd.lef``)
    :header-rows: 1
    :widths: 10 14 10 22 22 22
 
@@ -741,20 +750,20 @@ for every flop it passes. Each chain ends on a flop with a synchronous reset, so
      - ``scan_out`` at x (um)
    * - 0
      - ``core_clk``
-     - 793
-     - Inverted
+     - 794
+     - As shifted in
      - 8.508
      - 11.340
    * - 1
      - ``core_clk``
-     - 793
-     - Inverted
+     - 794
+     - As shifted in
      - 14.124
      - 16.908
    * - 2
      - ``core_clk``
-     - 793
-     - Inverted
+     - 794
+     - As shifted in
      - 41.532
      - 54.540
    * - 3
@@ -777,8 +786,8 @@ for every flop it passes. Each chain ends on a flop with a synchronous reset, so
      - 143.196
    * - 6
      - ``core_clk``
-     - 792
-     - As shifted in
+     - 793
+     - Inverted
      - 183.132
      - 189.612
    * - 7

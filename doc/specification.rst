@@ -890,11 +890,11 @@ after detailed placement, ahead of the clock tree.
      - Contents
    * - 0 to 6
      - ``core_clk``
-     - 793
+     - 793 or 794
      - The ``core_clk`` flops, in seven bands in x from west to east
    * - 7
      - ``axi_clk``
-     - 104
+     - 105
      - The AXI slave and its reset tree
 
 No chain crosses between the clock trees. Within its band a chain runs along
