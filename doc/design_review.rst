@@ -569,7 +569,7 @@ run of its own.
        ``axi_rst_n`` port or either flop of the AXI reset tree is low, so BVALID and
        RVALID are low after AXI edge e up to AXI edge r+2 (*Ludlow-DPD
        specification*, section Resets). RDATA still clears from AXI edge e+2.
-     - Testbench run ``+test=reset_responses``.
+     - ``reset_responses``, the second part of the testbench run ``+test=axi_reset``.
    * - N2
      - A scan shift started 300 to 400 core cycles into an update with ``PASS_LEN``
        = 20 stops the simulation on ``write_address_of_read`` at M = 2 and on
@@ -580,8 +580,10 @@ run of its own.
      - The assertions of ``dpd_engine`` and ``dpd_engine_schedule`` are disabled
        while the core reset is asserted or ``scan_en`` = 1. After a shift the flops
        hold shifted data until the functional reset, as after power-up (*Ludlow-DPD
-       specification*, section Test).
-     - Testbench run ``+test=scan_pass``.
+       specification*, section Test). They can still fire when ``scan_en`` falls
+       with the resets high, before the core reset reaches the engine, so the bench
+       leaves scan shift with both resets already low.
+     - ``scan_pass``, the second part of the testbench run ``+test=clip``.
    * - N3
      - Row E1. At release 1.4 the two ``clip_result`` registers stand in spare
        clusters off their slice columns, about 4.8 um west of the carrier's column

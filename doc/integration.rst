@@ -732,7 +732,10 @@ to east, and chain 7 holds the ``axi_clk`` flops alone: the AXI slave, its reset
 the second flop of the core reset. No chain crosses between the clock trees.
 ``scan_en`` = 1 selects scan shift and opens every clock gate. It must be held at 0 in
 functional mode, where the constraints hold it by case analysis and hold is repaired
-with it at 0. Scan shift can write the SRAMs, so the tables are loaded again after it.
+with it at 0. Scan shift can write the SRAMs, so the tables are loaded again after it. To return
+the block to its function, hold both reset ports low when ``scan_en`` falls and for their
+minimum lengths after it, because the flops hold shifted data until the functional
+reset reaches them.
 
 The ASAP7 scan flop (``SDFH``) has only the inverted output QN, so a bit is inverted once
 for every flop it passes. Each chain ends on a flop with a synchronous reset, so

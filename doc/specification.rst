@@ -1142,7 +1142,11 @@ placement run the script placed 3,274 registers, and the largest displacement af
 repair was 1.35 um. In the routed runs r06 to r08 the largest displacement was
 1.350 um, and no register exceeded the bound. From release 1.5 on the two
 ``clip_result`` registers of stage 11 are scripted in their columns like the other
-result registers, which gives 3,276 scripted registers.
+result registers, which gives 3,276 scripted registers. A clip flag reaches no output
+pin, so a register after the splitter that reaches none takes the branch of the
+registers that feed it. Each legalization after a repair holds the scripted registers
+at their places, except one that the repair has grown over a locked spare or tap, which
+detailed placement then moves.
 
 Spare cells
 ===========
