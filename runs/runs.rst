@@ -359,6 +359,26 @@ area without taps and macros.
      - not routed to the end
      - not read
      - not read
+   * - r39
+     - release 1.5's RTL (clip flags, response clear, checks off in scan shift), both levels in the working copy
+     - views, own scripts, ``signoff run --record`` at both levels: only the fault ``lost_reset`` failed, whose script was then fixed
+     - +11.4 ps; grade +15.2 ps
+     - 0
+     - +7.7 ps FF; grade +7.5 ps FF
+     - 0
+     - 0
+     - 52,793; grade 56,880
+     - 7,657 um2; grade 8,055 um2
+   * - r40
+     - b018f16, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+     - both levels byte for byte r39, every own script passed, SIGNOFF PASS at the release bars at both levels, 159 minutes
+     - as r39
+     - 0
+     - as r39
+     - 0
+     - 0
+     - as r39
+     - as r39
 
 r10 ran ``make signoff`` on a fresh clone of commit b1cdb02, whose recipe runs the
 clock report with its rules and the slice report beside the other own scripts. Every
@@ -397,3 +417,7 @@ special wires left corner-spacing violations that only sign-off found.
 r31 to r38 are recorded in *r31 to r38: Release 1.4 from a clean checkout, and the
 speed grade fast*. r32 to r38 built the grade in the working copy; r31 and r35 rebuilt
 the released levels from clean checkouts.
+
+r39 and r40 are recorded in *r39 and r40: Release 1.5, a new layout with release 1.4's
+function*. r39's first start placed the two ``clip_result`` registers in a splitter
+column 60 um west of their branches and was stopped at placement.
